@@ -1,0 +1,330 @@
+=====================================
+Delaware-CLIC specification
+=====================================
+
+1 Design
+========
+
+Delaware-CLIC is a blind iterative cross-link interference canceller for the
+uplink of a dynamic-TDD 5G base station. The downlink of a neighbor cell lands
+on our uplink, and the block removes it before MIMO detection. It is one flat
+ASAP7 macro, ``clic``, clocked at 1.0625 GHz (941 ps). The chip has four
+instances, one per carrier, and each instance processes one carrier of up to
+273 PRBs at 30 kHz subcarrier spacing.
+
+The block receives the carrier as 240-tone windows. A window holds ten bundles
+of 24 tones (2 PRBs) from one OFDM symbol, with four receive ports per tone.
+For each tone it jointly detects the serving symbol ``s`` (QPSK, 16QAM or
+64QAM) and the unknown interferer point ``x`` (QPSK or 16QAM) by max-log
+maximum likelihood. It then re-estimates the interferer channel ``h_i`` of
+every bundle by least squares and repeats. One to three passes are run over a
+window. The last pass outputs every tone with the interference removed, and the
+refined estimates return to the L1 controller.
+
+The number of candidate engines is the parameter ``ENGINES`` (4, 8 or 16).
+Detection takes ``D = 16/ENGINES`` cycles per tone, one interferer candidate per
+engine and cycle. The delivered block uses ``ENGINES = 8``, chosen by the rule
+of section 9.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other. The table below gives
+their periods in the two modes.
+
+=============  ================  ================  ==========================
+Clock          Period (func)     Period (shift)    Setup / hold uncertainty
+=============  ================  ================  ==========================
+``clk``        941 ps            10 ns             30 ps / 8 ps
+``ring_clk``   10 ns             10 ns             300 ps / 8 ps
+=============  ================  ================  ==========================
+
+Mode ``func`` is normal operation with ``scan_en`` low. Mode ``shift`` holds
+``scan_en`` high and shifts 16 chains at 100 MHz on both clocks. Chains 0 to 14
+hold ``clk`` flip-flops and chain 15 holds the ``ring_clk`` flip-flops. Capture
+is not a separate mode.
+
+2.2 Resets
+----------
+
+``rst_n`` resets the core (every ``clk`` flip-flop) and ``ring_rst_n`` resets
+the ring node and its registers. Each is asserted asynchronously and released
+through a two-stage synchronizer of its own clock. The synchronizers are the
+only flip-flops with an asynchronous clear, and they are not scanned. Every
+other flip-flop has a synchronous reset or none. Every ready and valid output is
+the AND of its flip-flop and the domain's synchronizer output, so no transfer
+completes at or after the clock edge at which a reset is applied.
+
+The table below gives what each reset does when applied alone.
+
+======================  ==========================================================
+Reset                   Effect
+======================  ==========================================================
+``rst_n`` alone         Clears both window halves, the datapath, the output
+                        buffers, the counters and the ``bnd_in`` index. The
+                        estimates RAM is cleared to zero estimates with QPSK
+                        serving and QPSK interferer modulation in 256 cycles,
+                        and ``bnd_in_ready`` stays low meanwhile. The core then
+                        reloads its copy of the configuration from the ring
+                        registers. ``tone_ready`` stays low until both are done.
+                        The ring registers keep their values.
+``ring_rst_n`` alone    Returns the ring registers to their defaults and drops
+                        any frame in progress. The core keeps its current copy
+                        of the configuration until the next commit.
+Both                    Everything above; the core loads the default
+                        configuration.
+======================  ==========================================================
+
+The minimum assertion is 4 cycles of ``clk`` for ``rst_n`` and 4 cycles of
+``ring_clk`` for ``ring_rst_n``, with both clocks running. Every register that a
+reset clears is cleared at the first clock edge after assertion, and the
+two-stage synchronizer keeps the domain in reset for at least two more edges
+after release. Four cycles also cover the configuration handshake in flight
+(interface specification, section 5), since each side recovers from the
+other's levels.
+
+The first tone accepted after a core reset starts a new symbol. Tones accepted
+before the reset whose cleaned output had not been accepted, and windows whose
+estimates had not all been returned, are lost.
+
+3 Data formats
+==============
+
+Samples, channels and estimates are complex values of 12-bit two's-complement
+I and Q. A complex value occupies 24 bits with I in bits 11:0 and Q in bits
+23:12. Constellation points are Gray-mapped odd integers: each component of a
+QPSK point is 1 or -1, of 16QAM -3 to 3, and of 64QAM -7 to 7. Channels carry
+the constellation scale.
+
+The words at the ports are listed below. Port ``p`` (0 to 3) of a group of four
+complex values lies at bits ``24p+23:24p`` of that group.
+
+==================  =======  ========================================================
+Word                Bits     Contents
+==================  =======  ========================================================
+``tone_data``       95:0     Samples ``y[0..3]``
+                    191:96   Serving channel ``h_s[0..3]``
+``bnd_in_data``     95:0     Interferer channel ``h_i[0..3]``
+                    97:96    Serving modulation (0 QPSK, 1 16QAM, 2 64QAM, 3 taken as 64QAM)
+                    98       Interferer modulation (0 QPSK, 1 16QAM)
+                    99       Restart: this entry is bundle 0
+``bnd_out_data``    95:0     Refined ``h_i[0..3]`` of one bundle
+``out_data``        95:0     Cleaned samples ``o[0..3]`` of one tone
+==================  =======  ========================================================
+
+4 Symbols, windows and bundles
+==============================
+
+The carrier's PRB count ``N`` (1 to 273, register ``PRB``) gives ``12N`` tones
+per symbol. A symbol is cut into windows of 240 tones, and its last window
+holds the remaining tones, so a symbol has ``ceil(N/20)`` windows. A bundle is
+24 tones. The last bundle of a symbol holds 12 tones when ``N`` is odd. Window
+``j`` of a symbol (from 0) holds bundles ``10j`` onwards, so a symbol has
+``ceil(N/2)`` bundles, numbered from 0. A 273-PRB symbol has 13 full windows and
+a last window of 156 tones whose seventh bundle (bundle 136) holds 12 tones.
+
+The block counts tones. The first tone accepted after reset starts a symbol,
+and every symbol is exactly ``12N`` tones, with ``N`` taken at its first tone.
+``tone_first`` and ``tone_symbol`` are checked and not obeyed. ``tone_first``
+must be high exactly on the first tone of a window, and ``tone_symbol`` exactly
+on the first tone of a symbol. A tone on which either disagrees with the count
+is processed as the count says, increments the marker error counter and sets
+the sticky marker error flag (see the interface specification, section 6).
+
+5 Numerics
+==========
+
+Every result is bit-exact with the reference model. In this section ``floor``
+rounds toward minus infinity, and ``satN(v)`` clamps ``v`` to the N-bit
+two's-complement range.
+
+5.1 Matched filter and Gram terms
+---------------------------------
+
+For each tone the exact sums below are formed over the four ports, with
+``conj`` the complex conjugate. Each fits 27 bits.
+
+=========  =================================  ==============
+Term       Definition                         Scope
+=========  =================================  ==============
+``z_s``    sum of ``conj(h_s[p]) y[p]``       tone
+``z_i``    sum of ``conj(h_i[p]) y[p]``       tone
+``g_ss``   sum of ``|h_s[p]|^2``              tone
+``g_si``   sum of ``conj(h_s[p]) h_i[p]``     tone
+``g_ii``   sum of ``|h_i[p]|^2``              bundle
+=========  =================================  ==============
+
+The terms are rounded once, half up, to 16 bits, by a shift that is chosen per
+tone for each of two groups. The serving group holds the I and Q parts of
+``z_s`` and ``g_si`` and ``g_ss``. The interferer group holds the I and Q parts
+of ``z_i`` and ``g_ii``. For a group, ``L`` is the largest bit length over its
+values, where the bit length of a value ``v`` is that of ``v`` if ``v >= 0`` and
+that of ``-v-1`` otherwise. The group's shift is ``k = max(0, L - 15)``, so
+``k_s`` and ``k_i`` lie between 0 and 11. Each value of the group becomes
+``v' = sat16(floor((v + 2^(k-1)) / 2^k))`` for ``k > 0`` and ``v' = v`` for
+``k = 0``.
+
+A fixed shift would discard the serving terms of a weak serving channel. A
+serving channel of 28 on every port with ``s = 7+7j`` gives ``g_ss = 3,136`` and
+``z_s = 21,952(1+j)``, so a fixed shift of 11 leaves ``g_ss' = 2`` and slices
+``s`` to 5+5j. The per-tone shift keeps both terms exact here (``k_s = 0``).
+
+5.2 Candidates
+--------------
+
+Interferer candidate ``n`` (0 to 15) is tried by engine ``n mod ENGINES`` in
+cycle ``n div ENGINES`` of the tone. For 16QAM, ``n = 4a + b`` gives
+``x = (2a-3) + j(2b-3)``. For QPSK, candidates 0 to 3 give
+``x = (2a-1) + j(2b-1)`` with ``n = 2a + b``, and candidates 4 to 15 are not
+tried.
+
+5.3 Slicing and metric
+----------------------
+
+For candidate ``x`` the engine forms ``r = z_s' - g_si' x`` exactly. Each
+component ``r_c`` of ``r`` is sliced against multiples of ``g = g_ss'`` with no
+division. The serving level is the lowest level of the modulation plus 2 for
+every threshold that ``r_c`` exceeds strictly. The thresholds are listed below.
+
+===========  ============  ========================================
+Modulation   Levels        Thresholds
+===========  ============  ========================================
+QPSK         -1, 1         0
+16QAM        -3 to 3       -2g, 0, 2g
+64QAM        -7 to 7       -6g, -4g, -2g, 0, 2g, 4g, 6g
+===========  ============  ========================================
+
+A component that lies exactly on a threshold therefore takes the lower point.
+The metric of the candidate is exact::
+
+    A = |s|^2 g_ss' - 2 (s_I r_I + s_Q r_Q)
+    B = |x|^2 g_ii' - 2 (x_I z_i'_I + x_Q z_i'_Q)
+    m = A 2^(k_s - k0) + B 2^(k_i - k0),   k0 = min(k_s, k_i)
+
+``m`` equals ``|y - h_s s - h_i x|^2 - |y|^2`` scaled by ``2^-k0``, up to the
+rounding of the terms. It needs 38 bits. The decision of the tone is the
+candidate with the smallest ``m``, and a tie goes to the lower candidate index.
+
+A decision is stored in 10 bits: ``u_I`` (bits 2:0) and ``u_Q`` (bits 5:3) give
+the serving level ``2u - 7``, and bits 9:6 hold the candidate index ``n``.
+
+5.4 Re-estimation
+-----------------
+
+In re-estimation each tone's decision is applied to its samples. For each port
+``p`` the residual and the correlation are::
+
+    e[p] = y[p] - h_s[p] s                 16 bits per component
+    c[p] = e[p] conj(x)                    19 bits per component
+
+Eight accumulators, one for each port and component, take ``4 c[p]``. At the
+first tone of a bundle an accumulator is loaded with ``4 c[p]``, and at every
+later tone it becomes ``sat24(acc + 4 c[p])``, so saturation acts per tone, in
+tone order. The energy ``W`` is the sum of ``4 |x|^2`` over the bundle's tones
+(at most 1,728, so it never saturates, and at least 96).
+
+The largest term, from a full-scale sample and serving channel with ``s`` and
+``x`` at corner points, is ``4 x 184,320 = 737,280``. Without the factor of 4 a
+bundle could not reach the 24-bit limit (24 x 184,320 = 4,423,680 against
+8,388,607), so saturation could not be tested. With it, 12 such tones saturate
+an accumulator. Unsaturated estimates are unchanged by the scaling, since
+``W`` is scaled alike.
+
+At a bundle's last tone each component gives the estimate
+``q = sat12(floor((2 acc + W) / (2 W)))``, which is ``acc/W`` rounded half up.
+The estimate is blended into the stored value ``h`` with the configured shift
+``b`` (register ``BLEND``, 0 to 7)::
+
+    h_new = h + floor((q - h + r_b) / 2^b),   r_b = 2^(b-1) for b > 0, else 0
+
+``h_new`` lies between ``h`` and ``q``, so it needs no saturation. It replaces
+``h`` in the estimates RAM, and the modulation bits are kept.
+
+A tone at which at least one of the eight accumulators clamps counts one
+saturation event.
+
+5.5 Cleaned output
+------------------
+
+In the last pass each tone leaves as ``o[p] = sat12(y[p] - h_i[p] x)``, with the
+estimate ``h_i`` that the pass detected with, before the pass's own update.
+
+6 Passes and schedule
+=====================
+
+A window is processed in ``P`` passes (register ``PASSES``, 1 to 3). Each pass
+is a detection phase over all tones of the window followed by a re-estimation
+phase over the same tones, in tone order. Detection uses the estimates as they
+stood at the start of the pass, and re-estimation writes each bundle's new
+estimate once the bundle's last tone is accumulated. The next pass starts when
+the last bundle's estimate is written. The last pass also emits the cleaned
+tones. After the last pass the estimates of the window's bundles are returned on
+``bnd_out`` in bundle order. The last pass of a window does not start until
+every ``bnd_out`` word of the previous window has been accepted.
+
+The window buffer has two halves. One half fills at up to one tone per cycle
+while the other is processed. A window may be processed once it has been
+filled and the previous window's processing has ended.
+
+``PASSES`` and ``BLEND`` are taken from the core's configuration at the first
+tone of each window, and ``PRB`` at the first tone of each symbol, so a commit
+never changes a symbol in progress.
+
+One pass over a full window takes ``240 D`` cycles of detection and 240 of
+re-estimation. At ``ENGINES = 8`` two passes take about 1,440 cycles plus the
+pipeline fill. A normal-CP symbol at 30 kHz lasts 35.68 us (37,900 cycles) and
+needs 14 windows, so a window may take at most 2,700 cycles. The figure
+``window_cycles`` of the bench's workload run is measured against that limit
+(section 10).
+
+7 Memories
+==========
+
+The six SRAMs are the platform's fake RAMs behind wrappers. They are
+single-port, and read data are valid only in the cycle after a read. Every
+wrapper has a hold register that captures each read's data in the cycle after
+it, and the datapath reads only that register, which keeps the word until the
+next read.
+
+=======================  ==================  =============  ===============================
+Instance                 Macro               Size (um)      Contents
+=======================  ==================  =============  ===============================
+``win_a_lo``, ``win_b_lo``  ``fakeram_256x128``  16.72 x 84.0   Tone bits 127:0 of half A or B
+``win_a_hi``, ``win_b_hi``  ``fakeram_256x64``   16.72 x 42.0   Tone bits 191:128
+``est``                  ``fakeram_256x128``  16.72 x 84.0   Estimates and modulations
+``dec``                  ``fakeram7_256x32``  8.36 x 42.0    Decisions of the current pass
+=======================  ==================  =============  ===============================
+
+The estimates RAM holds one word per bundle index (0 to 255): ``h_i`` in bits
+95:0, the serving modulation in bits 97:96 and the interferer modulation in bit
+98. Its accesses are the clear after reset, the bundle reads of detection and
+re-estimation, the estimate writes, the ``bnd_in`` writes and the ``bnd_out``
+reads. They are arbitrated in that order of priority.
+
+The re-estimation datapath never stalls. Its output buffer holds every word
+that can be in flight, and a tone is read from the window only while the
+buffer has room for it, so an ``out_ready`` stall stops the reads and not the
+pipeline. This replaces the plan's freeze of the unit by its clock gate, in
+which a stall let the ungated hold register take the next word over the one
+that the frozen pipeline had not consumed.
+
+For IR analysis each 256x128 draws 2.0 mW, each 256x64 1.2 mW and the 256x32
+0.7 mW.
+
+8 Floorplan
+===========
+
+To be completed with the first placement.
+
+9 Sizing
+========
+
+To be completed with the first synthesis.
+
+10 Timing
+=========
+
+To be completed with the constraints.
