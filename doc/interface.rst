@@ -166,10 +166,11 @@ Addr   Name             Access  Default  Function
                                          bit 2 configuration
 =====  ===============  ======  =======  =============================================
 
-A write of ``PRB`` outside 1 to 273, or a write to a read-only or unused
-address, changes nothing and sets the configuration error flag. Reads of unused
-addresses return 0. The marker flag sets when a counter snapshot shows
-``MARKER_ERRORS`` higher than before.
+A write of ``PRB`` whose bits 8:0 lie outside 1 to 273, or a write to a
+read-only or unused address, changes nothing and sets the configuration error
+flag. A write of ``PASSES`` whose bits 1:0 are 0 sets 1. ``COMMIT`` and unused
+addresses read 0. The marker flag sets when a counter snapshot carries a
+marker error counted since the previous snapshot.
 
 5 Configuration and status crossing
 ===================================
@@ -194,10 +195,12 @@ always reaches the core. A ring reset never causes a load.
 
 The counters ``WINDOWS``, ``SATURATIONS`` and ``MARKER_ERRORS`` are kept in the
 core and cross to the ring as a snapshot with the same handshake in the other
-direction. A snapshot is taken whenever a window closes and the previous
-snapshot has been acknowledged, so the ring's copy is at most one window old
-once traffic stops. A core reset zeroes the core's counters, and a ring reset
-zeroes the ring's copy until the next snapshot.
+direction. A snapshot is taken whenever the counters differ from the last
+snapshot sent and that snapshot has been acknowledged, so the ring's copy
+equals the core's counters within 20 ``ring_clk`` cycles after traffic stops.
+A core reset zeroes the core's counters and leaves the ring's copy unchanged
+until the next snapshot. A ring reset zeroes the ring's copy until the next
+snapshot.
 
 6 Reset behaviour at the ports
 ==============================

@@ -218,20 +218,21 @@ In re-estimation each tone's decision is applied to its samples. For each port
 ``p`` the residual and the correlation are::
 
     e[p] = y[p] - h_s[p] s                 16 bits per component
-    c[p] = e[p] conj(x)                    19 bits per component
+    c[p] = e[p] conj(x)                    18 bits per component
 
-Eight accumulators, one for each port and component, take ``4 c[p]``. At the
-first tone of a bundle an accumulator is loaded with ``4 c[p]``, and at every
-later tone it becomes ``sat24(acc + 4 c[p])``, so saturation acts per tone, in
-tone order. The energy ``W`` is the sum of ``4 |x|^2`` over the bundle's tones
-(at most 1,728, so it never saturates, and at least 96).
+Eight accumulators, one for each port and component, take ``8 c[p]``. At the
+first tone of a bundle an accumulator is loaded with ``8 c[p]``, and at every
+later tone it becomes ``sat24(acc + 8 c[p])``, so saturation acts per tone, in
+tone order. The energy ``W`` is the sum of ``8 |x|^2`` over the bundle's tones
+(at most 3,456, so it never saturates, and at least 192).
 
-The largest term, from a full-scale sample and serving channel with ``s`` and
-``x`` at corner points, is ``4 x 184,320 = 737,280``. Without the factor of 4 a
-bundle could not reach the 24-bit limit (24 x 184,320 = 4,423,680 against
-8,388,607), so saturation could not be tested. With it, 12 such tones saturate
-an accumulator. Unsaturated estimates are unchanged by the scaling, since
-``W`` is scaled alike.
+A component of ``c`` can reach 98,304 only for a serving decision that
+detection never makes. The largest correlation found for inputs that detection
+decides consistently is 67,608 per tone (the tone of the saturation test). With
+a factor of 4 a 24-tone bundle of such tones reaches 6,490,368, 77% of the
+24-bit limit of 8,388,607, so saturation could not be tested. With the factor
+of 8 such a bundle clamps at its 16th tone. Unsaturated estimates are unchanged
+by the scaling, since ``W`` is scaled alike.
 
 At a bundle's last tone each component gives the estimate
 ``q = sat12(floor((2 acc + W) / (2 W)))``, which is ``acc/W`` rounded half up.
