@@ -76,13 +76,15 @@ A window is open from the acceptance of its first tone until the acceptance of
 its last ``bnd_out`` word. An entry is written at once if no open window
 contains its bundle. Otherwise it is kept in the input register, with
 ``bnd_in_ready`` low, until no open window contains its bundle, and is written
-then. An entry accepted in the same cycle as a window's first tone counts as
-accepted before that window opened. A window opened while an entry waits keeps
+then. An entry accepted in the same cycle as a window's first tone or last
+``bnd_out`` word is compared with the windows open before that cycle, so it
+counts as accepted before a window that opens in that cycle. A window opened while an entry waits keeps
 it waiting if it contains its bundle.
 
 A window uses, for each of its bundles, the value that the estimates RAM holds
-when its first pass starts. Because detection starts at least 156 cycles after
-the window opens, this is the last value written by an entry accepted before
+when its first pass starts. Because an entry accepted before a window opens is
+written within a few cycles, and detection starts only after the window has
+filled, this is the last value written by an entry accepted before
 the window opened, or by the refinement of an earlier window, whichever came
 later.
 
@@ -100,8 +102,10 @@ Entry accepted after the first tone, bundle in the window    Waits; applies from
 Entry for a bundle outside every open window                 Written at once
 ==========================================================  ===================================
 
-``bnd_in_ready`` is low for the cycle after each accepted entry, while an entry
-waits, during a core reset and during the estimates RAM clear after it. The
+``bnd_in_ready`` is never high in two consecutive cycles. It is low for at
+least two cycles after each accepted entry, while
+an entry waits, during a core reset and during the estimates RAM clear after it.
+An entry that does not wait is written within 8 cycles of its acceptance. The
 L1 controller must take ``bnd_out`` words without waiting for its own
 ``bnd_in`` transfers, since an entry can wait for a window's last ``bnd_out``
 word.
@@ -142,7 +146,8 @@ the ``i``-th node, and reads the answer at the end of the chain.
 A frame that is cut short by a new first byte, or a byte after the fourth
 before the next first byte, sets the sticky frame error flag. Such bytes are
 forwarded, and a frame cut short performs no access. A node that leaves reset
-drops every byte until the next first byte, and forwards none of them.
+drops every byte until the next first byte, and forwards none of them. Bytes
+dropped after a ring reset do not set the frame error flag.
 
 4.2 Registers
 -------------
@@ -158,7 +163,7 @@ Addr   Name             Access  Default  Function
 0x02   ``ENABLE``       RW      1        Bit 0: accept new windows
 0x03   ``PRB``          RW      273      PRBs per symbol, bits 8:0
 0x04   ``COMMIT``       W       n/a      A write sends the registers above to the core
-0x08   ``ENGINES``      R       8        Number of candidate engines
+0x08   ``ENGINES``      R       4        Number of candidate engines (the parameter)
 0x09   ``WINDOWS``      R       0        Windows completed, modulo 65,536
 0x0A   ``SATURATIONS``  R       0        Saturation events, held at 65,535
 0x0B   ``MARKER_ERRORS`` R      0        Tones with a marker error, held at 65,535
@@ -188,7 +193,10 @@ new ones if it opens in the last part of that interval.
 After a core reset the core raises a reload request through its own
 synchronizer. The ring node answers it as it answers a commit, with the
 registers' current values, so the core returns to the ring's configuration and
-not to a remembered one. A ring reset clears the request, but a request that
+not to a remembered one. The reload ends before ``bnd_in_ready`` rises, and ring
+writes accepted after that are not part of it. The two resets act together,
+and the core loads the defaults, when ``ring_rst_n`` is asserted before
+``rst_n`` is released. A ring reset clears the request, but a request that
 has been raised stays high for at least one ``ring_clk`` cycle, which is longer
 than the core needs to load the bus, so a commit whose last byte was accepted
 always reaches the core. A ring reset never causes a load.
@@ -213,7 +221,8 @@ Port                During the reset                             After release
 ==================  ===========================================  =========================================
 ``tone_ready``      Low (core reset)                             High once the clear and reload end
 ``out_valid``       Low (core reset)                             High with the next cleaned tone
-``bnd_in_ready``    Low (core reset)                             High 256 cycles after release, or later
+``bnd_in_ready``    Low (core reset)                             High no earlier than 256 cycles after
+                                                                 ``rst_n`` rises
 ``bnd_out_valid``   Low (core reset)                             High with the next refined estimate
 ``ring_in_ready``   Low (ring reset)                             High; bytes dropped until a first byte
 ``ring_out_valid``  Low (ring reset)                             High with the next forwarded byte

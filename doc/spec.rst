@@ -23,7 +23,7 @@ refined estimates return to the L1 controller.
 
 The number of candidate engines is the parameter ``ENGINES`` (4, 8 or 16).
 Detection takes ``D = 16/ENGINES`` cycles per tone, one interferer candidate per
-engine and cycle. The delivered block uses ``ENGINES = 8``, chosen by the rule
+engine and cycle. The delivered block uses ``ENGINES = 4``, chosen by the rule
 of section 9.
 
 2 Clocks, resets and modes
@@ -265,6 +265,10 @@ the last bundle's estimate is written. The last pass also emits the cleaned
 tones. After the last pass the estimates of the window's bundles are returned on
 ``bnd_out`` in bundle order. The last pass of a window does not start until
 every ``bnd_out`` word of the previous window has been accepted.
+Each ``bnd_out`` word is the estimate as it stood at the end of its window's
+last pass. When consecutive windows hold the same bundles (symbols of 20 PRBs
+or fewer), a window's estimate writes wait until the previous window's
+``bnd_out`` words have been read from the estimates RAM.
 
 The window buffer has two halves. One half fills at up to one tone per cycle
 while the other is processed. A window may be processed once it has been
@@ -275,11 +279,13 @@ tone of each window, and ``PRB`` at the first tone of each symbol, so a commit
 never changes a symbol in progress.
 
 One pass over a full window takes ``240 D`` cycles of detection and 240 of
-re-estimation. At ``ENGINES = 8`` two passes take about 1,440 cycles plus the
-pipeline fill. A normal-CP symbol at 30 kHz lasts 35.68 us (37,900 cycles) and
-needs 14 windows, so a window may take at most 2,700 cycles. The figure
-``window_cycles`` of the bench's workload run is measured against that limit
-(section 10).
+re-estimation, plus about 60 cycles of prefetch, pipeline fill and drain. At
+``ENGINES = 4`` two passes take about 2,460 cycles. A normal-CP symbol at
+30 kHz lasts 35.68 us (37,900 cycles) and needs 14 windows, so a window may take
+at most 2,700 cycles. The figure ``window_cycles`` of the bench's workload run
+is measured against that limit. Three passes take about 3,780 cycles a window,
+so at ``ENGINES = 4`` they fit a symbol only for carriers of up to 190 PRBs
+(ten windows, with margin for the window boundaries).
 
 7 Memories
 ==========
@@ -323,7 +329,24 @@ To be completed with the first placement.
 9 Sizing
 ========
 
-To be completed with the first synthesis.
+``ENGINES`` was set after the first synthesis to the accepted value whose cell
+count lies nearest the planned 50,000. The counts below come from the flow's
+synthesis script (SS libraries, before scan insertion) on the first
+integrated RTL, with only the parameter changed.
+
+=========  ===========  =========================
+ENGINES    Cells        Cycles per window (two passes)
+=========  ===========  =========================
+4          87,638       about 2,460
+8          121,099      about 1,520
+16         197,602      about 1,050
+=========  ===========  =========================
+
+Four engines come nearest, so the block uses ``ENGINES = 4``. The design is
+about 75% above the planned cell count at that value. The matched filter's
+multipliers and the re-estimation datapath are about twice their planned size,
+because the adders are mapped to separate gates rather than to the kit's slow
+full-adder cells (see the timing section).
 
 10 Timing
 =========

@@ -11,7 +11,7 @@ from collections import namedtuple
 # ==============================================================================
 
 PORTS           = 4
-ENGINES         = 8
+ENGINES         = 4
 CANDIDATES      = 16
 WINDOW_TONES    = 240
 BUNDLE_TONES    = 24

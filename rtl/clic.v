@@ -4,7 +4,7 @@
 // ============================================================================
 
 module clic #(
-    parameter ENGINES = 8
+    parameter ENGINES = 4
 ) (
     input  wire         clk,
     input  wire         rst_n,

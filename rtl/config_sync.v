@@ -36,6 +36,7 @@ module config_sync (
 
     // core side
     reg         acknowledge;
+    reg  [2:0]  release_hold;
     reg         snapshot_pending;
     reg         snapshot_request;
     reg  [47:0] snapshot_bus;
@@ -100,14 +101,23 @@ module config_sync (
 
     // ------------------------------------------------------------ configuration, core side
     // The acknowledge follows the request even in reset, so a core held in
-    // reset never holds up the ring. A request seen during a core reset is
-    // therefore never loaded after it, and one that first shows after the
-    // reset was raised after the reset began, because the reset outlasts the
-    // synchronizer.
-    assign load = request_core & ~acknowledge & ~rst;
+    // reset never holds up the ring, and a request seen in reset is never
+    // loaded. Loads also wait three cycles after the reset, so that only a
+    // request raised after rst_n rose is loaded. A reload answer given just
+    // before a ring reset that began while rst_n was low is discarded, and
+    // the answer after the ring reset brings the defaults.
+    assign load = request_core & ~acknowledge & ~rst & ~release_hold[2];
 
     always @(posedge clk) begin
         acknowledge <= request_core;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            release_hold <= 3'b111;
+        end else begin
+            release_hold <= {release_hold[1:0], 1'b0};
+        end
     end
 
     always @(posedge clk) begin

@@ -8,7 +8,7 @@ module divider (
   input  wire        rst,
   input  wire        start,
   input  wire [23:0] accumulator,
-  input  wire [10:0] energy,
+  input  wire [11:0] energy,
   output reg         quotient_valid,
   output wire [11:0] quotient,
   output wire        busy
@@ -17,8 +17,8 @@ module divider (
   // ------------------------------------------------------------ state
   // The remainder and digits hold 2 acc at the start and the running
   // remainder and quotient digits afterwards.
-  reg        [11:0] divisor;
-  reg        [13:0] triple;
+  reg        [12:0] divisor;
+  reg        [14:0] triple;
   reg        [13:0] remainder;
   reg        [11:0] digits;
   reg        [2:0]  remaining;
@@ -32,52 +32,52 @@ module divider (
   // ------------------------------------------------------------ bias
   // Adding 2048 divisors to 2 acc + W maps the quotient range -2048 to 2047
   // onto 0 to 4095, so floor rounding needs no sign correction.
-  wire       [10:0] weight;
+  wire       [11:0] weight;
   wire       [25:0] bias;
   wire       [25:0] biased;
 
-  assign weight = divisor[11:1];
-  assign bias = {3'b000, weight, 1'b0, weight};
+  assign weight = divisor[12:1];
+  assign bias = {2'b00, weight, weight};
   assign biased = {remainder, digits} + bias;
 
   // ------------------------------------------------------------ radix-4 step
   // The three trial subtractions run side by side to keep one adder deep.
-  wire       [13:0] partial;
-  wire       [14:0] minus_once;
-  wire       [14:0] minus_twice;
-  wire       [14:0] minus_triple;
+  wire       [14:0] partial;
+  wire       [15:0] minus_once;
+  wire       [15:0] minus_twice;
+  wire       [15:0] minus_triple;
   reg        [1:0]  step_bits;
-  reg        [11:0] step_remainder;
+  reg        [12:0] step_remainder;
 
-  assign partial = {remainder[11:0], digits[11:10]};
+  assign partial = {remainder[12:0], digits[11:10]};
   assign minus_once = {1'b0, partial} - {3'b000, divisor};
   assign minus_twice = {1'b0, partial} - {2'b00, divisor, 1'b0};
   assign minus_triple = {1'b0, partial} - {1'b0, triple};
 
   always @(*) begin
-    if (~minus_triple[14]) begin
+    if (~minus_triple[15]) begin
       step_bits = 2'd3;
-      step_remainder = minus_triple[11:0];
-    end else if (~minus_twice[14]) begin
+      step_remainder = minus_triple[12:0];
+    end else if (~minus_twice[15]) begin
       step_bits = 2'd2;
-      step_remainder = minus_twice[11:0];
-    end else if (~minus_once[14]) begin
+      step_remainder = minus_twice[12:0];
+    end else if (~minus_once[15]) begin
       step_bits = 2'd1;
-      step_remainder = minus_once[11:0];
+      step_remainder = minus_once[12:0];
     end else begin
       step_bits = 2'd0;
-      step_remainder = partial[11:0];
+      step_remainder = partial[12:0];
     end
   end
 
   // ------------------------------------------------------------ range check
   wire              negative;
-  wire       [13:0] excess;
+  wire       [14:0] excess;
   wire              too_large;
 
   assign negative = remainder[13];
-  assign excess = remainder - {2'b00, divisor};
-  assign too_large = ~negative & ~excess[13];
+  assign excess = {1'b0, remainder} - {2'b00, divisor};
+  assign too_large = ~negative & ~excess[14];
 
   // ------------------------------------------------------------ registers
   always @(posedge clk) begin
@@ -117,7 +117,7 @@ module divider (
       remainder <= biased[25:12];
       digits <= biased[11:0];
     end else begin
-      remainder <= {2'b00, step_remainder};
+      remainder <= {1'b0, step_remainder};
       digits <= {digits[9:0], step_bits};
     end
   end

@@ -54,10 +54,9 @@ module estimate_store (
     wire [1:0] open_slot    = {1'b0, open_half};
     wire [1:0] release_slot = {1'b0, release_half};
 
-    // Opens arrive two cycles after the first tone's acceptance and closes are
-    // applied three cycles after the last word's, matching an entry's check in
-    // its second cycle. An entry thus sees only windows that opened or closed
-    // before the cycle in which it was accepted.
+    // Opens and closes reach the table three cycles after their port events,
+    // and an entry is checked two cycles after its own acceptance. An entry
+    // therefore sees exactly the windows opened or closed in earlier cycles.
     always @(posedge clk) begin
         if (rst) begin
             slot_valid <= 3'b000;

@@ -23,51 +23,91 @@ module min_tree #(
     output wire                  busy
 );
 
-    localparam ENTRY      = 51;
-    localparam LAST_PHASE = 16 / ENGINES - 1;
+    localparam ENTRY       = 51;
+    localparam HALF        = ENGINES / 2;
     localparam TREE_STAGES = (ENGINES == 16) ? 2 : 1;
-    localparam LATENCY    = TREE_STAGES + 1;
+    localparam LATENCY     = TREE_STAGES + 1;
+
+    localparam [31:0] LAST_CYCLE = 16 / ENGINES - 1;
+    localparam [1:0]  LAST_PHASE = LAST_CYCLE[1:0];
 
     // ========================================================================
-    // Comparator tree
+    // Minimum of each half of the engines
     // ========================================================================
 
-    // Node i has children 2i and 2i+1, and engine e is leaf ENGINES+e, so the
-    // first child always holds the lower candidate index.
-    wire [2*ENGINES*ENTRY-1:0] node;
+    // Entries are packed in engine order, so an earlier entry always holds
+    // the lower candidate index. Engines run in lockstep, and engine 0 gives
+    // the phase and index of all of them.
+    wire [ENGINES*ENTRY-1:0] leaves;
+    wire [2*ENTRY-1:0]       halves;
 
-    assign node[ENTRY-1:0] = {ENTRY{1'b0}};
-
-    genvar e;
-    genvar i;
-    genvar stage;
+    genvar engine;
+    genvar half;
+    genvar quarter;
 
     generate
-        for (e = 0; e < ENGINES; e = e + 1) begin : leaf
-            assign node[(ENGINES+e)*ENTRY +: ENTRY] = {cand_live[e], cand_metric[40*e +: 40], cand_n[4*e +: 4], cand_s[6*e +: 6]};
+        for (engine = 0; engine < ENGINES; engine = engine + 1) begin : leaf
+            assign leaves[engine*ENTRY +: ENTRY] = {cand_live[engine], cand_metric[40*engine +: 40], cand_n[4*engine +: 4], cand_s[6*engine +: 6]};
         end
 
-        // Nodes at odd depth are registered. With the fold at the root this
-        // gives two comparator levels per stage and a single level first.
-        for (i = 1; i < ENGINES; i = i + 1) begin : inner
-            wire [ENTRY-1:0] winner;
+        // At 16 engines, groups of four are reduced first and their winners
+        // are paired in a second stage, so that each stage keeps a single
+        // comparator level.
+        if (ENGINES == 16) begin : sixteen
+            wire [4*ENTRY-1:0] quarters;
 
-            min_select select (
-                .first  (node[2*i*ENTRY +: ENTRY]),
-                .second (node[(2*i+1)*ENTRY +: ENTRY]),
-                .winner (winner)
-            );
+            for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : group
+                wire [ENTRY-1:0] winner;
+                reg  [ENTRY-1:0] held;
 
-            if ((i >= 2 && i < 4) || (i >= 8 && i < 16)) begin : staged
-                reg [ENTRY-1:0] held;
+                min_select #(
+                    .WAYS (4)
+                ) select (
+                    .entries (leaves[4*quarter*ENTRY +: 4*ENTRY]),
+                    .winner  (winner)
+                );
 
                 always @(posedge clk) begin
                     held <= winner;
                 end
 
-                assign node[i*ENTRY +: ENTRY] = held;
-            end else begin : direct
-                assign node[i*ENTRY +: ENTRY] = winner;
+                assign quarters[quarter*ENTRY +: ENTRY] = held;
+            end
+
+            for (half = 0; half < 2; half = half + 1) begin : pair
+                wire [ENTRY-1:0] winner;
+                reg  [ENTRY-1:0] held;
+
+                min_select #(
+                    .WAYS (2)
+                ) select (
+                    .entries (quarters[2*half*ENTRY +: 2*ENTRY]),
+                    .winner  (winner)
+                );
+
+                always @(posedge clk) begin
+                    held <= winner;
+                end
+
+                assign halves[half*ENTRY +: ENTRY] = held;
+            end
+        end else begin : direct
+            for (half = 0; half < 2; half = half + 1) begin : group
+                wire [ENTRY-1:0] winner;
+                reg  [ENTRY-1:0] held;
+
+                min_select #(
+                    .WAYS (HALF)
+                ) select (
+                    .entries (leaves[half*HALF*ENTRY +: HALF*ENTRY]),
+                    .winner  (winner)
+                );
+
+                always @(posedge clk) begin
+                    held <= winner;
+                end
+
+                assign halves[half*ENTRY +: ENTRY] = held;
             end
         end
     endgenerate
@@ -80,9 +120,11 @@ module min_tree #(
     wire [2*TREE_STAGES+1:0] line_phase;
     wire [8*TREE_STAGES+7:0] line_index;
 
-    assign line_valid[0]   = cand_valid[0];
+    assign line_valid[0]   = &cand_valid;
     assign line_phase[1:0] = cand_phase;
     assign line_index[7:0] = cand_index;
+
+    genvar stage;
 
     generate
         for (stage = 0; stage < TREE_STAGES; stage = stage + 1) begin : control
@@ -103,9 +145,9 @@ module min_tree #(
                 index <= line_index[8*stage +: 8];
             end
 
-            assign line_valid[stage+1]         = valid;
-            assign line_phase[2*stage+2 +: 2]  = phase;
-            assign line_index[8*stage+8 +: 8]  = index;
+            assign line_valid[stage+1]        = valid;
+            assign line_phase[2*stage+2 +: 2] = phase;
+            assign line_index[8*stage+8 +: 8] = index;
         end
     endgenerate
 
@@ -113,27 +155,29 @@ module min_tree #(
     // Running minimum over the cycles of a tone
     // ========================================================================
 
-    wire             fold_valid = line_valid[TREE_STAGES];
-    wire [1:0]       fold_phase = line_phase[2*TREE_STAGES +: 2];
-    wire [7:0]       fold_index = line_index[8*TREE_STAGES +: 8];
-    wire [ENTRY-1:0] root       = node[ENTRY +: ENTRY];
-    wire [ENTRY-1:0] improved;
+    wire       fold_valid = line_valid[TREE_STAGES];
+    wire [1:0] fold_phase = line_phase[2*TREE_STAGES +: 2];
+    wire [7:0] fold_index = line_index[8*TREE_STAGES +: 8];
 
     reg [ENTRY-1:0] best;
     reg [7:0]       best_index;
     reg             done;
 
-    // Earlier cycles hold lower candidate indices, so the running best
-    // goes first and keeps ties.
-    min_select fold (
-        .first  (best),
-        .second (root),
-        .winner (improved)
+    // The running best holds earlier cycles, so it goes first and keeps
+    // ties. It is taken as not live in the first cycle of a tone.
+    wire             best_live = best[ENTRY-1] & (fold_phase != 2'd0);
+    wire [ENTRY-1:0] improved;
+
+    min_select #(
+        .WAYS (3)
+    ) fold (
+        .entries ({halves, best_live, best[ENTRY-2:0]}),
+        .winner  (improved)
     );
 
     always @(posedge clk) begin
         if (fold_valid) begin
-            best       <= (fold_phase == 2'd0) ? root : improved;
+            best       <= improved;
             best_index <= fold_index;
         end
     end

@@ -19,7 +19,7 @@ module out_buffer #(
   output wire             busy
 );
 
-  // The head register is one of the DEPTH words, the store holds the rest.
+  // The head register is one of the DEPTH words and the store holds the rest.
   // Every pushed word is written to the store. When the store is empty the
   // head takes the word at once and the read pointer passes over it.
   localparam STORE = DEPTH - 1;

@@ -8,9 +8,10 @@ module reestimator (
   input  wire         rst,
   input  wire [2:0]   blend,
 
-  // Every re_issue holds one word of the output buffer until that word leaves
-  // at out_data, so the count is safe at any read latency. With a latency of
-  // up to 4 cycles, one read per cycle is never held back while out_ready
+  // A read may be issued with re_issue in any cycle in which re_credit is
+  // high. Each one holds a word of the output buffer until that word leaves
+  // at out_data, so the count is safe at any read latency. Up to a latency
+  // of 4 cycles, reads at one per cycle are never held back while out_ready
   // stays high. The clock enable of the unit must include re_issue.
   input  wire         re_issue,
   output wire         re_credit,
@@ -35,6 +36,8 @@ module reestimator (
   input  wire         out_ready,
   output wire [95:0]  out_data,
 
+  // done is low from the cycle after a re_valid until every estimate that
+  // the tones so far can produce has been written.
   output wire         done,
   output wire         busy
 );
@@ -248,7 +251,7 @@ module reestimator (
   reg  [127:0] residual;
 
   wire [127:0] residual_next;
-  wire [95:0]  cleaned;
+  wire [119:0] clean_next;
 
   generate
     for (port = 0; port < 4; port = port + 1) begin : residual_sum
@@ -295,16 +298,8 @@ module reestimator (
       assign output_carry_q = {1'b0, ~product_x_negative_q};
       assign clean_i = sample_i + output_0 + output_1 + output_carry_i + $signed({1'b0, product_x_negative_q});
       assign clean_q = sample_q + output_2 + output_3 + output_carry_q + output_carry_i;
-
-      saturate #(.WIDTH(15), .LIMIT(12)) clamp_i (
-        .value  (clean_i),
-        .result (cleaned[24*port+11:24*port])
-      );
-
-      saturate #(.WIDTH(15), .LIMIT(12)) clamp_q (
-        .value  (clean_q),
-        .result (cleaned[24*port+23:24*port+12])
-      );
+      assign clean_next[30*port+14:30*port] = clean_i;
+      assign clean_next[30*port+29:30*port+15] = clean_q;
     end
   endgenerate
 
@@ -326,9 +321,10 @@ module reestimator (
     residual <= residual_next;
   end
 
-  // cleaned word
-  reg         clean_valid;
-  reg  [95:0] clean_word;
+  // cleaned word, saturated on its way into the buffer
+  reg          clean_valid;
+  reg  [119:0] clean_sum;
+  wire [95:0]  clean_word;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -339,8 +335,22 @@ module reestimator (
   end
 
   always @(posedge clk) begin
-    clean_word <= cleaned;
+    clean_sum <= clean_next;
   end
+
+  generate
+    for (port = 0; port < 4; port = port + 1) begin : clean_clamp
+      saturate #(.WIDTH(15), .LIMIT(12)) clamp_i (
+        .value  (clean_sum[30*port+14:30*port]),
+        .result (clean_word[24*port+11:24*port])
+      );
+
+      saturate #(.WIDTH(15), .LIMIT(12)) clamp_q (
+        .value  (clean_sum[30*port+29:30*port+15]),
+        .result (clean_word[24*port+23:24*port+12])
+      );
+    end
+  endgenerate
 
   // ============================================================ correlation
   // c = e conj(x) is formed in two stages, the scaled terms and their sum.
@@ -349,14 +359,14 @@ module reestimator (
   reg          term_last;
   reg          term_x_negative_i;
   reg          term_x_negative_q;
-  reg  [6:0]   term_energy;
+  reg  [7:0]   term_energy;
   reg  [287:0] term;
 
   wire [287:0] term_next;
-  wire [6:0]   energy_term;
+  wire [7:0]   energy_term;
 
-  // 4 |x|^2 is 8, 40 or 72
-  assign energy_term = 7'd8 + {residual_x_three_i & residual_x_three_q, residual_x_three_i ^ residual_x_three_q, 5'd0};
+  // 8 |x|^2 is 16, 80 or 144
+  assign energy_term = 8'd16 + {residual_x_three_i & residual_x_three_q, residual_x_three_i ^ residual_x_three_q, 6'd0};
 
   generate
     for (port = 0; port < 4; port = port + 1) begin : correlation_term
@@ -425,10 +435,10 @@ module reestimator (
   reg          correlation_valid;
   reg          correlation_first;
   reg          correlation_last;
-  reg  [6:0]   correlation_energy;
-  reg  [151:0] correlation;
+  reg  [7:0]   correlation_energy;
+  reg  [143:0] correlation;
 
-  wire [151:0] correlation_next;
+  wire [143:0] correlation_next;
 
   generate
     for (port = 0; port < 4; port = port + 1) begin : correlation_sum
@@ -438,8 +448,8 @@ module reestimator (
       wire signed [17:0] term_3;
       wire signed [1:0]  carry_i;
       wire signed [1:0]  carry_q;
-      wire signed [18:0] sum_i;
-      wire signed [18:0] sum_q;
+      wire signed [17:0] sum_i;
+      wire signed [17:0] sum_q;
 
       assign term_0 = term[72*port+17:72*port];
       assign term_1 = term[72*port+35:72*port+18];
@@ -449,8 +459,8 @@ module reestimator (
       assign carry_q = {1'b0, term_x_negative_q};
       assign sum_i = term_0 + term_1 + carry_i + carry_q;
       assign sum_q = term_2 + term_3 + carry_i + $signed({1'b0, ~term_x_negative_q});
-      assign correlation_next[38*port+18:38*port] = sum_i;
-      assign correlation_next[38*port+37:38*port+19] = sum_q;
+      assign correlation_next[36*port+17:36*port] = sum_i;
+      assign correlation_next[36*port+35:36*port+18] = sum_q;
     end
   endgenerate
 
@@ -466,15 +476,16 @@ module reestimator (
   always @(posedge clk) begin
     correlation_first <= term_valid & term_first;
     correlation_last <= term_last;
-    correlation_energy <= term_valid ? term_energy : 7'd0;
-    correlation <= term_valid ? correlation_next : 152'd0;
+    correlation_energy <= term_valid ? term_energy : 8'd0;
+    correlation <= term_valid ? correlation_next : 144'd0;
   end
 
   // ============================================================ accumulators
-  // Nothing may join this loop. It is the one-cycle path that the routed
-  // layout is checked on, so the clamp flags leave it through a register.
+  // Keep this loop to the add, the clamp and the load, because its routed
+  // paths must meet setup without exceptions. The clamp flags leave it
+  // through a register.
   reg  [191:0] accumulator;
-  reg  [10:0]  energy;
+  reg  [11:0]  energy;
   reg  [7:0]   clamped;
   reg          divide_start;
 
@@ -489,7 +500,7 @@ module reestimator (
       wire signed [23:0] limit;
 
       assign current = accumulator[24*component+23:24*component];
-      assign addend = {{3{correlation[19*component+18]}}, correlation[19*component+18:19*component], 2'b00};
+      assign addend = {{3{correlation[18*component+17]}}, correlation[18*component+17:18*component], 3'b000};
       assign sum = current + addend;
       assign overflow[component] = (current[23] == addend[23]) & (sum[23] != current[23]);
       assign limit = {current[23], {23{~current[23]}}};
@@ -634,7 +645,9 @@ module reestimator (
   // ============================================================ status
   wire in_flight;
 
-  assign in_flight = tone_valid | product_valid | clean_valid | residual_valid | term_valid | correlation_valid | divide_start | (divider_busy != 8'd0) | quotient_valid[0] | blend_valid | est_wr_valid;
+  assign in_flight = tone_valid | product_valid | clean_valid | residual_valid | term_valid
+                   | correlation_valid | divide_start | (divider_busy != 8'd0)
+                   | quotient_valid[0] | blend_valid | est_wr_valid;
   assign done = ~in_flight;
   assign busy = in_flight | (clamped != 8'd0) | sat_event | buffer_busy;
 

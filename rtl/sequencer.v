@@ -113,6 +113,8 @@ module sequencer #(
     wire reest_next      = reest_issue & (position == 5'd1) & next_bundle;
     wire est_read        = prefetch_first | prefetch_next | reest_load | reest_next;
     wire advance         = (state == DETECT) ? phase_end : reest_issue;
+    wire pass_end        = (state == REEST_END) & (wait_count == DRAIN_WAIT) & re_done & est_write_idle;
+    wire window_end      = pass_end & last_pass;
 
     wire [4:0] prb_next = process_half ? half_prb[9:5] : half_prb[4:0];
 
@@ -176,16 +178,15 @@ module sequencer #(
                 default: begin
                     if (wait_count != DRAIN_WAIT) begin
                         wait_count <= wait_count + 5'd1;
-                    end else if (re_done & est_write_idle) begin
-                        if (last_pass) begin
-                            release_valid <= 1'b1;
-                            release_half  <= process_half;
-                            process_half  <= ~process_half;
-                            state         <= IDLE;
-                        end else begin
-                            pass  <= pass + 2'd1;
-                            state <= START;
-                        end
+                    end
+                    if (window_end) begin
+                        release_valid <= 1'b1;
+                        release_half  <= process_half;
+                        process_half  <= ~process_half;
+                        state         <= IDLE;
+                    end else if (pass_end) begin
+                        pass  <= pass + 2'd1;
+                        state <= START;
                     end
                 end
             endcase
@@ -212,7 +213,7 @@ module sequencer #(
             returning <= 1'b0;
             reading   <= 1'b0;
         end else begin
-            if ((state == REEST_END) & (wait_count == DRAIN_WAIT) & re_done & est_write_idle & last_pass) begin
+            if (window_end) begin
                 returning <= 1'b1;
                 reading   <= 1'b1;
             end else begin

@@ -4,36 +4,48 @@
 // ============================================================================
 
 module serving_slicer (
-    input  wire [19:0] residual_sum,
-    input  wire [19:0] residual_carry,
+    input  wire [18:0] residual,
     input  wire [15:0] gss,
+    input  wire [18:0] gss_six,
+    input  wire [16:0] gss_less,
+    input  wire [18:0] gss_three_less,
     input  wire [1:0]  mod_s,
     output wire [2:0]  level
 );
 
-    // The residual arrives in carry-save form. Every test below is the sign
-    // of one short sum of rows, taken modulo 2^20, where r - 6 g_ss fits.
-    wire [19:0] two  = {3'd0, gss, 1'b0};
-    wire [19:0] four = {2'd0, gss, 2'd0};
+    // r > T is tested as r + ~T >= 0, with ~T = -T - 1. For the negative
+    // thresholds ~T is 2g - 1, 4g - 1 or 6g - 1, built from g - 1 and 3g - 1.
+    wire [19:0] residual_wide = {residual[18], residual};
 
-    // r > -t as r + t - 1 >= 0, r > t as t - r < 0
-    wire [19:0] over_minus_six  = residual_sum + residual_carry + two + four - 20'd1;
-    wire [19:0] over_minus_four = residual_sum + residual_carry + four - 20'd1;
-    wire [19:0] over_minus_two  = residual_sum + residual_carry + two - 20'd1;
-    wire [19:0] over_zero       = residual_sum + residual_carry - 20'd1;
-    wire [19:0] under_two       = two - residual_sum - residual_carry;
-    wire [19:0] under_four      = four - residual_sum - residual_carry;
-    wire [19:0] under_six       = two + four - residual_sum - residual_carry;
+    wire [19:0] offset [0:6];
+
+    assign offset[0] = {gss_three_less, 1'b1};
+    assign offset[1] = {gss_less[16], gss_less, 2'b11};
+    assign offset[2] = {{2{gss_less[16]}}, gss_less, 1'b1};
+    assign offset[3] = {20{1'b1}};
+    assign offset[4] = ~{3'd0, gss, 1'b0};
+    assign offset[5] = ~{2'd0, gss, 2'd0};
+    assign offset[6] = ~{1'd0, gss_six};
 
     // strict comparisons
     wire [6:0] above;
-    assign above[0] = ~over_minus_six[19];
-    assign above[1] = ~over_minus_four[19];
-    assign above[2] = ~over_minus_two[19];
-    assign above[3] = ~over_zero[19];
-    assign above[4] = under_two[19];
-    assign above[5] = under_four[19];
-    assign above[6] = under_six[19];
+
+    genvar test;
+    generate
+        for (test = 0; test < 7; test = test + 1) begin : compare
+            wire negative;
+
+            sum_sign #(
+                .WIDTH (20)
+            ) sign (
+                .augend   (residual_wide),
+                .addend   (offset[test]),
+                .negative (negative)
+            );
+
+            assign above[test] = ~negative;
+        end
+    endgenerate
 
     // Thresholds outside the modulation are forced, which keeps a thermometer
     // code whose count is the level index u of every modulation.

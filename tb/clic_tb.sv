@@ -33,6 +33,7 @@ localparam logic [6:0] REG_ENABLE        = 7'h02;
 localparam logic [6:0] REG_PRB           = 7'h03;
 localparam logic [6:0] REG_COMMIT        = 7'h04;
 localparam logic [6:0] REG_ENGINES       = 7'h08;
+localparam logic [15:0] ENGINES_VALUE     = 16'd4;
 localparam logic [6:0] REG_WINDOWS       = 7'h09;
 localparam logic [6:0] REG_SATURATIONS   = 7'h0A;
 localparam logic [6:0] REG_MARKER_ERRORS = 7'h0B;
@@ -1040,7 +1041,7 @@ initial begin : junk_frame_feeder
   forever begin
     @(posedge ring_clk);
     if (junk_frames && ring_send.size() == 0)
-      void'(queue_frame(8'd0, 1'b0, REG_ENGINES, 16'h0000, 1'b1, 16'd8, TAG_NONE));
+      void'(queue_frame(8'd0, 1'b0, REG_ENGINES, 16'h0000, 1'b1, ENGINES_VALUE, TAG_NONE));
   end
 end
 
@@ -1094,7 +1095,7 @@ task automatic core_sweep();
     repeat (delays[k]) @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b0;
-    frame = queue_frame(8'd0, 1'b0, REG_ENGINES, 16'h0000, 1'b1, 16'd8, TAG_NONE);
+    frame = queue_frame(8'd0, 1'b0, REG_ENGINES, 16'h0000, 1'b1, ENGINES_VALUE, TAG_NONE);
     #(period_ns * (k % 2 == 0 ? 4 : 60));
     rst_n = 1'b1;
     core_reload_pending = 1'b1;
@@ -1138,7 +1139,7 @@ task automatic ring_sweep();
     for (int position = 0; position < 4; position++) begin
       for (int k = 0; k < 3; k++) begin
         wait_ring_idle("ring idle before a sweep frame");
-        frame = queue_frame(8'd0, 1'b0, REG_ENGINES, 16'h0000, 1'b1, 16'd8, TAG_NONE);
+        frame = queue_frame(8'd0, 1'b0, REG_ENGINES, 16'h0000, 1'b1, ENGINES_VALUE, TAG_NONE);
         found = 1'b0;
         limit = 400;
         waiting_for = "a ring transfer to reset around";
@@ -1283,7 +1284,7 @@ endtask
 task automatic case_ring_reset(input int number);
   int frame;
   ring_reset_busy = 1'b1;
-  frame = queue_frame(8'd0, 1'b0, REG_ENGINES, 16'h0000, 1'b1, 16'd8, TAG_NONE);
+  frame = queue_frame(8'd0, 1'b0, REG_ENGINES, 16'h0000, 1'b1, ENGINES_VALUE, TAG_NONE);
   fork
     begin
       waiting_for = "a ring byte to reset after";
@@ -1448,7 +1449,7 @@ task automatic ring_frame_checks();
   ring_release_time = $realtime;
   void'(queue_frame(8'd0, 1'b0, REG_ENABLE, 16'h0000, 1'b1, 16'h0001, TAG_NONE));
   void'(queue_frame(8'd0, 1'b0, REG_PRB, 16'h0000, 1'b1, 16'd273, TAG_NONE));
-  void'(queue_frame(8'd0, 1'b0, REG_ENGINES, 16'h0000, 1'b1, 16'd8, TAG_NONE));
+  void'(queue_frame(8'd0, 1'b0, REG_ENGINES, 16'h0000, 1'b1, ENGINES_VALUE, TAG_NONE));
   void'(queue_frame(8'd0, 1'b0, REG_WINDOWS, 16'h0000, 1'b1, 16'd0, TAG_NONE));
   void'(queue_frame(8'd0, 1'b0, REG_SATURATIONS, 16'h0000, 1'b1, 16'd0, TAG_NONE));
   void'(queue_frame(8'd0, 1'b0, REG_MARKER_ERRORS, 16'h0000, 1'b1, 16'd0, TAG_NONE));
