@@ -27,6 +27,7 @@
     "rtl/sram_256x128.v",
     "rtl/sram_256x32.v",
     "rtl/sram_256x64.v",
+    "rtl/sum_sign.v",
     "rtl/sync_2ff.v",
     "rtl/tone_in.v",
     "rtl/window_buffer.v",

@@ -205,7 +205,8 @@ The metric of the candidate is exact::
     m = A 2^(k_s - k0) + B 2^(k_i - k0),   k0 = min(k_s, k_i)
 
 ``m`` equals ``|y - h_s s - h_i x|^2 - |y|^2`` scaled by ``2^-k0``, up to the
-rounding of the terms. It needs 38 bits. The decision of the tone is the
+rounding of the terms. It lies within 35 signed bits, since ``k_s`` and ``k_i``
+never exceed 11. The decision of the tone is the
 candidate with the smallest ``m``, and a tie goes to the lower candidate index.
 
 A decision is stored in 10 bits: ``u_I`` (bits 2:0) and ``u_Q`` (bits 5:3) give

@@ -95,7 +95,8 @@ module candidate_engine #(
     assign residual_q_rows[94:76]  = invert_i[18:0] ^ (triple_i[18:0] & {gsi_q_wide[17:0], 1'b0});
     assign residual_q_rows[113:95] = {16'd0, x_q_positive & x_i_positive, x_q_positive ^ x_i_positive, 1'b0};
 
-    // B = |x|^2 g_ii - 2 x.z_i, carries of the z_i rows in bits 2:1 of row 1
+    // B = |x|^2 g_ii - 2 x.z_i, with the carries of the inverted z_i rows in
+    // the free bits 2:1 of row 1.
     wire [17:0] gii_extra = (x_i_triple & x_q_triple) ? {1'd0, gii, 1'd0} : (x_i_triple | x_q_triple) ? {2'd0, gii} : 18'd0;
 
     wire [125:0] interferer_rows;
@@ -333,8 +334,8 @@ module candidate_engine #(
     // Stage 4: A = |s|^2 g_ss - 2 s.r plus aligned B as carry-save
     // ========================================================================
 
-    // |s| r = P + Q with P = 0, 4r, 4r, 8r and Q = r, -r, r, -r for |s| = 1, 3,
-    // 5, 7. Rows of -2 s r are inverted when negative.
+    // |s| r = P + Q, with P = 0, 4r, 4r, 8r and Q = r, -r, r, -r for |s| = 1,
+    // 3, 5, 7. The rows of -2 s r are inverted when negative.
     wire positive_i = s3_level_i[2];
     wire positive_q = s3_level_q[2];
     wire invert_p_i = positive_i;

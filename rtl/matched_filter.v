@@ -38,9 +38,9 @@ module matched_filter #(
     localparam TERMS    = 7;
     localparam ROWS     = 4 * PORTS_PER_CYCLE;
 
-    // Product order within a port: zs_I, zs_Q, g_ss, gsi_I, gsi_Q, zi_I, zi_Q
-    // take products 2t and 2t + 1. The second product of zs_Q, gsi_Q and zi_Q
-    // is negated, and g_ss takes two squares.
+    // Within a port, term t (zs_I, zs_Q, g_ss, gsi_I, gsi_Q, zi_I and zi_Q in
+    // order) adds products 2t and 2t + 1. The second product of zs_Q, gsi_Q
+    // and zi_Q is negated, and g_ss adds two squares.
     localparam [PRODUCTS-1:0] NEGATED_PRODUCTS = 14'b10001000001000;
     localparam [TERMS-1:0]    NEGATED_TERMS    = 7'b1010010;
     localparam [TERMS-1:0]    SQUARED_TERMS    = 7'b0000100;
@@ -287,8 +287,8 @@ module matched_filter #(
         accumulate_index <= partial_index;
     end
 
-    // The bundle registers hold for at least 12 cycles after a bundle's first
-    // tone, which is longer than the tone takes to reach this stage.
+    // The bundle registers change at most once in 12 cycles, and a bundle's
+    // first tone reaches this stage three cycles after they load.
     always @(posedge clk) begin
         if (partial_valid & partial_first & partial_bundle) begin
             accumulate_gram <= bundle_gram;

@@ -10,10 +10,9 @@ module min_select #(
     output reg  [50:0]        winner
 );
 
-    // entry layout {live, metric[39:0], n[3:0], s[5:0]}, entry 0 earliest
-
-    // Every pair is compared at once, so the depth is one comparator and a
-    // one-hot select whatever the number of ways.
+    // Entries are {live, metric[39:0], n[3:0], s[5:0]}, with entry 0 the
+    // earliest. Every pair is compared at once, so the depth is one
+    // comparator and a one-hot select for any number of ways.
     wire [WAYS*WAYS-1:0] later_wins;
 
     genvar first;

@@ -36,8 +36,7 @@ module min_tree #(
     // ========================================================================
 
     // Entries are packed in engine order, so an earlier entry always holds
-    // the lower candidate index. Engines run in lockstep, and engine 0 gives
-    // the phase and index of all of them.
+    // the lower candidate index.
     wire [ENGINES*ENTRY-1:0] leaves;
     wire [2*ENTRY-1:0]       halves;
 
@@ -50,9 +49,7 @@ module min_tree #(
             assign leaves[engine*ENTRY +: ENTRY] = {cand_live[engine], cand_metric[40*engine +: 40], cand_n[4*engine +: 4], cand_s[6*engine +: 6]};
         end
 
-        // At 16 engines, groups of four are reduced first and their winners
-        // are paired in a second stage, so that each stage keeps a single
-        // comparator level.
+        // groups of four, then pairs
         if (ENGINES == 16) begin : sixteen
             wire [4*ENTRY-1:0] quarters;
 
