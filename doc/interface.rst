@@ -139,7 +139,10 @@ Byte    Contents
 A node forwards every byte that it accepts, through a two-entry skid buffer,
 with the hop count decreased by one, modulo 256. A frame whose hop count is 0
 on arrival addresses this node. A write takes effect when its byte 3 is
-accepted. A read replaces bytes 2 and 3 with the register's value as it stands
+accepted. While a configuration transfer is in progress, the node holds
+``ring_in_ready`` low before byte 3 of a ``COMMIT`` frame addressed to it, for
+at most 6 ``ring_clk`` cycles at the functional clocks. A read replaces bytes
+2 and 3 with the register's value as it stands
 when byte 1 is accepted. The controller sends frames with hop count ``i`` for
 the ``i``-th node, and reads the answer at the end of the chain.
 
@@ -171,7 +174,7 @@ Addr   Name             Access  Default  Function
                                          bit 2 configuration
 =====  ===============  ======  =======  =============================================
 
-A write of ``PRB`` whose bits 8:0 lie outside 1 to 273, or a write to a
+A write of ``PRB`` whose 16-bit value lies outside 1 to 273, or a write to a
 read-only or unused address, changes nothing and sets the configuration error
 flag. A write of ``PASSES`` whose bits 1:0 are 0 sets 1. ``COMMIT`` and unused
 addresses read 0. The marker flag sets when a counter snapshot carries a
@@ -195,17 +198,21 @@ synchronizer. The ring node answers it as it answers a commit, with the
 registers' current values, so the core returns to the ring's configuration and
 not to a remembered one. The reload ends before ``bnd_in_ready`` rises, and ring
 writes accepted after that are not part of it. The two resets act together,
-and the core loads the defaults, when ``ring_rst_n`` is asserted before
-``rst_n`` is released. A ring reset clears the request, but a request that
-has been raised stays high for at least one ``ring_clk`` cycle, which is longer
-than the core needs to load the bus, so a commit whose last byte was accepted
+and the core loads the defaults, when ``ring_rst_n`` is asserted while
+``rst_n`` is low. A core held in reset lets the ring answer its reload
+repeatedly, and each answer is acknowledged without a load. A ring reset clears the request, but a request that
+has been raised stays high for at least one ``ring_clk`` cycle, which at the
+functional clocks is longer than the core needs to load the bus, so a commit whose last byte was accepted
 always reaches the core. A ring reset never causes a load.
 
 The counters ``WINDOWS``, ``SATURATIONS`` and ``MARKER_ERRORS`` are kept in the
 core and cross to the ring as a snapshot with the same handshake in the other
 direction. A snapshot is taken whenever the counters differ from the last
-snapshot sent and that snapshot has been acknowledged, so the ring's copy
-equals the core's counters within 20 ``ring_clk`` cycles after traffic stops.
+snapshot sent and that snapshot has been acknowledged. A window that closes
+while a snapshot is in flight is sent once that snapshot has been
+acknowledged, and a snapshot in flight during a ring reset is taken after the
+reset ends, so the ring's copy equals the core's counters within 20
+``ring_clk`` cycles after traffic stops.
 A core reset zeroes the core's counters and leaves the ring's copy unchanged
 until the next snapshot. A ring reset zeroes the ring's copy until the next
 snapshot.

@@ -503,8 +503,8 @@ class Clic:
         elif address == ADDRESS_ENABLE:
             self.registers["enable"] = value & 1
         elif address == ADDRESS_PRB:
-            if 1 <= (value & 0x1FF) <= MAX_PRB:
-                self.registers["prb"] = value & 0x1FF
+            if 1 <= value <= MAX_PRB:
+                self.registers["prb"] = value
             else:
                 self.status |= STATUS_CONFIGURATION
         elif address == ADDRESS_COMMIT:
