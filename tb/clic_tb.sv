@@ -327,7 +327,8 @@ endtask
 // Handshake policies
 // ============================================================================
 
-// Profiles: 0 never stalls, 1 light stalls, 2 heavy stalls.
+// Profiles: 0 never stalls, 1 light stalls, 2 heavy stalls, and for bnd_out
+// only, 3 light stalls with a hold at the first word of each window.
 int tone_profile = 1;
 int bnd_in_profile = 1;
 int out_profile = 1;
@@ -356,6 +357,8 @@ int out_stall_left = 0;
 int out_words_seen = 0;
 int out_sweep_bundle = 0;
 int bnd_out_stall_left = 0;
+int bnd_out_held_windows = 0;
+int bnd_out_words = 0;
 bit junk_mode = 1'b0;
 int bnd_out_allow = 0;
 bit bnd_out_hold = 1'b0;
@@ -395,7 +398,14 @@ function automatic logic next_out_ready();
   return 1'b1;
 endfunction
 
+// The hold is longer than all three passes of a one-bundle window, so a
+// window that starts its last pass too early offers cleaned words during
+// it. Ready is already low when the first word appears, because a word
+// taken at once would leave a one-bundle window nothing to hold.
+localparam int BND_OUT_HOLD = 1200;
+
 function automatic logic next_bnd_out_ready();
+  int start;
   if (junk_mode)
     return bnd_out_allow > 0;
   if (bnd_out_hold)
@@ -405,6 +415,16 @@ function automatic logic next_bnd_out_ready();
   if (bnd_out_stall_left > 0) begin
     bnd_out_stall_left--;
     return 1'b0;
+  end
+  if (bnd_out_profile == 3 && reset_commands == 0 && bnd_out_held_windows < window_count) begin
+    start = bnd_out_held_windows == 0 ? 0 : window_bnd_end[bnd_out_held_windows - 1];
+    if (bnd_out_words == start) begin
+      if (bnd_out_valid) begin
+        bnd_out_held_windows++;
+        bnd_out_stall_left = BND_OUT_HOLD - 1;
+      end
+      return 1'b0;
+    end
   end
   if (chance(bnd_out_profile == 2 ? 300 : 100)) begin
     bnd_out_stall_left = $urandom_range(bnd_out_profile == 2 ? 12 : 3, 0);
@@ -439,6 +459,8 @@ int          bnd_hold_epoch;
 
 // bundle-port tracker
 bit     tracker_on = 1'b0;
+int     out_window = 0;
+int     order_failed_window = 0;
 int     opened_windows = 0;
 int     closed_windows = 0;
 longint window_open_cycle [0:WIN_DEPTH-1];
@@ -518,6 +540,18 @@ always @(posedge clk) begin : core_monitor
   bnd_held = bnd_out_data;
   bnd_hold_epoch = core_reset_epoch;
 
+  // A window's last pass, and with it its first cleaned word, waits until
+  // every bnd_out word of the window before it has been accepted.
+  if (tracker_on && out_valid && out_pointer < phase0_tones) begin
+    while (out_window + 1 < window_count && window_first_tone[out_window + 1] <= out_pointer)
+      out_window++;
+    if (out_window > order_failed_window && tracker_bnd_words < window_bnd_end[out_window - 1]) begin
+      fail($sformatf("out word %0d of window %0d offered with %0d of the %0d bnd_out words before it accepted",
+                     out_pointer, out_window, tracker_bnd_words, window_bnd_end[out_window - 1]));
+      order_failed_window = out_window;
+    end
+  end
+
   // cleaned output
   if (out_fire) begin
     out_words_seen++;
@@ -540,6 +574,7 @@ always @(posedge clk) begin : core_monitor
 
   // refined estimates
   if (bnd_out_fire) begin
+    bnd_out_words++;
     if (bnd_out_allow > 0)
       bnd_out_allow--;
     if (!junk_mode) begin
@@ -1533,7 +1568,9 @@ initial begin : main
       bnd_out_profile = 2;
       ring_profile = 2;
     end
-    "passes", "short", "saturation", "numerics", "bundle_race", "ring", "markers",
+    "short":
+      bnd_out_profile = 3;
+    "passes", "saturation", "numerics", "bundle_race", "ring", "markers",
     "reset_core", "reset_ring", "reset_both": ;
     default:
       stop({"unknown test ", test_name});
@@ -1657,6 +1694,12 @@ initial begin : main
     report_figure();
   if (out_profile == 2)
     note($sformatf("out_ready stalls swept over %0d bundles (%0d words)", out_sweep_bundle, out_words_seen));
+  if (bnd_out_profile == 3) begin
+    note($sformatf("bnd_out held for %0d cycles at the first word of %0d of %0d windows",
+                   BND_OUT_HOLD, bnd_out_held_windows, window_count));
+    if (bnd_out_held_windows < window_count)
+      fail("a window's first bnd_out word was never held");
+  end
   if (test_name == "bundle_race" && (racing_entries == 0 || entries_waited < racing_entries))
     fail($sformatf("%0d racing entries in the case, %0d seen waiting for an open window",
                    racing_entries, entries_waited));
