@@ -144,3 +144,32 @@ $(OUT)/check_detail.ok: $(KEYS)/check_detail.key
 	@touch $@
 
 FORCE:
+
+# ---------------------------------------------------------------- continuous integration
+
+# The README's test command. Each step's verdict is printed on one line and
+# counted, so a failure anywhere fails the run with the tally.
+CI_JOBS := 8
+
+.PHONY: ci ci-model ci-signoff ci-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in ci-model ci-signoff ci-flow ci-early; do \
+		if $(MAKE) --no-print-directory $$step; then \
+			echo "ci: $$step passed"; passed=$$((passed + 1)); \
+		else \
+			echo "ci: $$step FAILED"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+
+ci-signoff:
+	signoff run signoff/clic.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff-ci
+
+ci-early: $(OUT)/8_scan_stitch.odb
+	signoff run signoff/clic.toml --early $(OUT)/8_scan_stitch.odb --out build/signoff-early-ci

@@ -343,8 +343,9 @@ ENGINES    Cells        Cycles per window (two passes)
 16         197,602      about 1,050
 =========  ===========  =========================
 
-Four engines come nearest, so the block uses ``ENGINES = 4``. The design is
-about 75% above the planned cell count at that value. The matched filter's
+Four engines come nearest, so the block uses ``ENGINES = 4``. After the unit
+edits that followed, the flat synthesized netlist at that value holds 67,653
+cells (run 01 of the run table), about 35% above the planned count. The matched filter's
 multipliers and the re-estimation datapath are about twice their planned size,
 because the adders are mapped to separate gates rather than to the kit's slow
 full-adder cells (see the timing section).

@@ -9,7 +9,7 @@ patience = 4
 # ------------------------------------------------------------------ files
 
 [files]
-synth = "build/clic/1_synth.v"
+synth = "build/clic/synth.v"
 odb   = "build/clic/6_final.odb"
 gds   = "build/clic/6_final.gds"
 

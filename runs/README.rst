@@ -1,0 +1,20 @@
+================
+Delaware-CLIC runs
+================
+
+1 Run table
+===========
+
+Each run that decided something is listed below with the stage it reached.
+Slack is the worst setup slack at SS (0.63 V, 100 C) with scan flip-flops,
+clock gates, 5% OCV and 30 ps of uncertainty, on ideal clocks before the clock
+tree. Hold, overflow and DRC columns stay empty until the design is routed.
+
+====  ===========================  ===================  ========  ========  ======  ========  =====  ============  ========
+Run   Commit                       Stage reached        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)    Record
+====  ===========================  ===================  ========  ========  ======  ========  =====  ============  ========
+01    e1dc003 (flow) on 78a43ff+   Detailed placement   +11.0     0         n/a     n/a       n/a    34,533 die    01_first_placement.rst
+====  ===========================  ===================  ========  ========  ======  ========  =====  ============  ========
+
+The area is the die's bounding box, 214.60 um by 160.92 um, of which the L
+holds 29,688 um2. The layout picture of run 01 is placed.png in this folder.
