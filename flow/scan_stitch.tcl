@@ -109,7 +109,7 @@ foreach chain $chains {
             set net [odb::dbNet_create $block "scan_[$inst getName]"]
             $out connect $net
         }
-        puts $scan_file "  [$inst getName]"
+        puts $scan_file "  [string map {\\\[ \[ \\\] \]} [$inst getName]]"
     }
 
     # The scan output leaves its tie-off for the last QN.
