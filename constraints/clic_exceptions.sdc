@@ -8,7 +8,7 @@
 # The clocks are asynchronous; every crossing is a held bus behind a two-stage synchronizer, bounded so that the bus settles within one core period.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
-# As above for the configuration bus and toggles from the ring node to the core.
+# As above for the configuration bus and its request from the ring node to the core.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Hold between asynchronous edges has no meaning; the synchronizers take any arrival.

@@ -325,7 +325,80 @@ For IR analysis each 256x128 draws 2.0 mW, each 256x64 1.2 mW and the 256x32
 8 Floorplan
 ===========
 
-To be completed with the first placement.
+8.1 Outline
+-----------
+
+The outline is a 4:3 rectangle whose top-right corner, 40% of the width by
+35% of the height, is left to the upstream channel estimator's memory bank.
+The core follows the same L, and the notch carries placement blockages. The
+outline is sized for a starting utilization of 54%, counting cells after scan
+insertion, taps and macros over the L's area. The table below gives the
+derivation from the synthesized netlist of run 01.
+
+==================================  ================
+Quantity                            Value
+==================================  ================
+Synthesized cell area               9,120 um2
+Growth from the scan swap           787 um2
+Taps (estimate)                     163 um2
+Macros                              5,969 um2
+Total                               16,039 um2
+L area at 54%                       29,688 um2
+L share of the rectangle            1 - 0.40 x 0.35 = 0.86
+Width W (H = 0.75 W)                214.60 um
+Height H                            160.92 um
+Notch                               85.86 x 56.43 um
+Inner corner                        (128.74, 104.49) um
+==================================  ================
+
+8.2 Macros and regions
+----------------------
+
+The window block stands at the top of the upper arm against the notch's
+vertical edge: ``win_b_lo``, ``win_a_lo`` and the stacked ``win_a_hi`` and
+``win_b_hi``, three 84 um columns hanging from the top edge in orientation R0
+with their pins facing west into 8 um channels. The columns end at 76.7 um, so
+the elbow below them holds the matched filter, and the engines, the minimum
+tree and the re-estimation unit fill the lower leg. ``est`` stands on the
+bottom edge near the left edge beside the strip of bundle-port and ring logic,
+and ``dec`` stands on the lower leg's right edge. Every macro keeps a 2 um
+halo, and row strips under 14 um beside a macro carry placement blockages,
+because such rows get no taps. The floorplan check holds the local density
+under the window block and in the lower leg to 0.65 each.
+
+8.3 Pins
+--------
+
+The pins are placed by interface, as listed below.
+
+==============================  ===============================  ======
+Pins                            Edge                             Layer
+==============================  ===============================  ======
+``tone_data[95:0]``, handshake  Notch, horizontal edge           M5
+and markers
+``tone_data[191:96]``           Notch, vertical edge             M6
+``out_*``                       Bottom, lower leg                M5
+``clk``, ``rst_n``              Bottom, near the middle          M5
+``bnd_*``, ``ring_*``           Left                             M4, M6
+``scan_*``                      Top, left of the macros          M5
+==============================  ===============================  ======
+
+8.4 Power and clocks
+--------------------
+
+Rails run on M1 and M2, and straps run on M8 (horizontal) and M9 (vertical),
+reaching the rails and the SRAMs' M4 supply pins through via stacks. Signals
+use M2 to M7. The block's supply pins are its M9 straps.
+
+``clk`` and ``ring_clk`` enter at the pins and feed their own trees. Clock
+gates (the kit's ICG cell behind a wrapper, test enable on ``scan_en``) serve
+the matched filter, each engine pair, the minimum tree, the re-estimation unit
+and the tone staging register. Each gate's enable is the unit's incoming valid,
+its own busy flag or the core reset, so a gated unit still sees its reset.
+Scan is full scan except the four reset-synchronizer flip-flops, in 16 chains
+stitched by location (chains 0 to 14 on ``clk``, chain 15 on ``ring_clk``).
+The kit's scan flip-flop has only an inverted output, so each chain inverts
+at every stage.
 
 9 Sizing
 ========
@@ -353,4 +426,21 @@ full-adder cells (see the timing section).
 10 Timing
 =========
 
-To be completed with the constraints.
+Timing is signed off at SS (0.63 V, 100 C) for setup and hold and at FF for
+hold, with 5% OCV on cells and nets and 10% on the SRAMs, whose Liberty is
+typical only. At SS the scan flip-flop's clock-to-output (about 90 ps) and
+setup (about 40 ps), 30 ps of uncertainty and the derate leave about 740 ps of
+logic in each 941 ps cycle. Every unit is pipelined to that budget, so the
+matched filter's 12x12 products, the engine's metric tree, the divider step and
+the accumulator loop each take one stage.
+
+Port budgets count from the mean clock arrival at the registers: 330 ps on the
+tone interface, 425 ps on the output, 515 ps on the bundle port and 5 ns on the
+ring. Every input is registered at the pins, and every output comes from a
+flip-flop.
+
+The clocks are asynchronous. Every path between them is a held bus or a level
+behind a two-stage synchronizer, bounded by ``set_max_delay
+-ignore_clock_latency`` of one ``clk`` period with ``set_false_path -hold``. The
+reset inputs are bounded the same way. There are no multicycle paths and no
+other exceptions. The block is flat, so its own timing is the flat timing.
