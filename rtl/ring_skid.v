@@ -48,12 +48,21 @@ module ring_skid (
         end
     end
 
+    // The first flag drives a port directly, so it must be known after reset.
     always @(posedge clk) begin
-        if (skid_move) begin
+        if (rst) begin
+            main_first <= 1'b0;
+        end else if (skid_move) begin
             main_first <= skid_first;
-            main_data <= skid_data;
         end else if (main_load) begin
             main_first <= push_first;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (skid_move) begin
+            main_data <= skid_data;
+        end else if (main_load) begin
             main_data <= push_data;
         end
     end
