@@ -44,8 +44,11 @@ proc load_stage {odb {constraints 1}} {
     set_layer_rc -layer M9 -resistance $m9_resistance
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+    # The flow leaves scan_en free. Held by case analysis, its net would get no
+    # buffer tree from repair and the shift paths no hold repair.
     if {$constraints} {
         read_sdc constraints/clic_func.sdc
+        unset_case_analysis [get_ports scan_en]
     }
 }
 

@@ -92,6 +92,8 @@ set clk_chains      15
 
 # ---------------------------------------------------------------- repair
 
+set tie_separation  1.0
+set max_fanout      24
 set slew_margin     20
 set cap_margin      20
 # Legalization cost the first run 5 ps of setup, so repair aims above zero.

@@ -57,6 +57,9 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 | `make place` | Synthesis through detailed placement with the timing report and picture |
 | `make check-floorplan` | Holds the detailed placement to the floorplan and scan targets |
 | `python3 model/gen_cases.py` | Regenerates tests/cases from the reference model |
+| `scripts/reset_sim.sh` | Four-state Icarus simulation: no control output unknown after reset (`--netlist` for the synthesized netlist) |
+| `scripts/scan_shift.sh` | Flushes a pattern through all 16 scan chains of the placed netlist |
+| `openroad -exit scripts/slvt_share.tcl` | SLVT share of the placed cells against the 35% limit |
 
 `.ci/run` installs what is missing and calls `make ci`.
 
