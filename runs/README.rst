@@ -14,7 +14,8 @@ tree. Hold, overflow and DRC columns stay empty until the design is routed.
 Run   Commit                       Stage reached        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)    Record
 ====  ===========================  ===================  ========  ========  ======  ========  =====  ============  ========
 01    e1dc003 (flow) on 78a43ff+   Detailed placement   +11.0     0         n/a     n/a       n/a    34,533 die    01_first_placement.rst
+02    b156a56 (flow) on 71c8a0f    Detailed placement   +9.9      0         n/a     n/a       n/a    34,533 die    02_scan_enable_repair.rst
 ====  ===========================  ===================  ========  ========  ======  ========  =====  ============  ========
 
 The area is the die's bounding box, 214.60 um by 160.92 um, of which the L
-holds 29,688 um2. The layout picture of run 01 is placed.png in this folder.
+holds 29,688 um2. The layout picture of run 02 is placed.png in this folder.

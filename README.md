@@ -9,9 +9,9 @@ is one flat ASAP7 macro, `clic`, at 1.0625 GHz (941 ps) with six SRAMs, and
 processes one 273-PRB, 30 kHz carrier. The design is not signed off yet: the
 flow ends at detailed placement.
 
-![Placed layout, run 01](runs/placed.png)
+![Placed layout, run 02](runs/placed.png)
 
-The picture shows run 01 after detailed placement: the window SRAMs hang from
+The picture shows run 02 after detailed placement: the window SRAMs hang from
 the top edge beside the notch, the estimates SRAM stands near the left edge and
 the decisions SRAM at the right. Flip-flops are coloured by unit (matched
 filter red, engines blue, re-estimation green, estimate store orange, tone
@@ -24,15 +24,15 @@ measured figures.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS | 941 ps | WNS +11.0 ps, TNS 0, ideal clocks, placed | run 01, e1dc003 |
+| Core clock at SS | 941 ps | WNS +9.9 ps, TNS 0, ideal clocks, placed | run 02, b156a56 |
 | Ring clock | 10 ns | timed in the same run, met | run 01, e1dc003 |
 | Throughput, two passes | at most 2,700 cycles a window | 2,461 (`window_cycles`) | bench workload, 78a43ff |
 | Bit-exact against the model | all runs | 12 of 12 bench runs pass | signoff bench, 3789321 |
 | Coverage | 90% lines and branches | 100% and 100% | signoff coverage, 3789321 |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | signoff mutants, 3789321 |
-| Cells (estimate) | about 50,000 | 67,653 synthesized, 71,945 placed | run 01, e1dc003 |
+| Cells (estimate) | about 50,000 | 67,665 synthesized, 73,191 placed | run 02, b156a56 |
 | Starting utilization | 54% | 54.2% of the L | run 01, e1dc003 |
-| SLVT share | at most 35% | 8.9% | run 01, e1dc003 |
+| SLVT share | at most 35% | 9.5% of cells, taps excluded | run 02, scripts/slvt_share.tcl |
 | Signal layers | M1 to M7, grid M8 and M9 | set and checked at placement | run 01, e1dc003 |
 | Hold at FF | met | not run (no clock tree) | open |
 | Static IR drop | at most 2% per rail | not run | open |
