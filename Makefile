@@ -128,7 +128,7 @@ $(KEYS)/14_eco_route.key: $(OUT)/13_detail_route.odb FORCE
 	@flow/stamp.sh $@ $< flow/eco_route.tcl $(ROUTE_SETTINGS)
 
 $(KEYS)/15_eco.key: $(OUT)/14_eco_route.odb FORCE
-	@flow/stamp.sh $@ $< flow/eco.tcl $(ROUTE_SETTINGS) $(SDC_FILES)
+	@flow/stamp.sh $@ $< flow/eco.tcl flow/port_registers.tcl $(ROUTE_SETTINGS) $(SDC_FILES)
 
 STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_pdn 6_scan_swap \
           7_global_place 8_scan_stitch 9_repair 10_detail_place \

@@ -4,16 +4,23 @@
 # ==============================================================================
 
 source flow/corners.tcl
+source flow/port_registers.tcl
 
 set eco_input       14_eco_route.odb
 set eco_output      15_eco.odb
 set eco_hold_margin $hold_margin
+# Run 04's flow extraction read +5.1 ps of setup at SS where sign-off read
+# -10.0 ps (bnd_out_ready to u_estimates.bnd_out_data[82]_reg), so setup is
+# repaired to 25 ps here.
+set eco_setup_margin 25
 set shift_buffer    BUFx2_ASAP7_75t_R
 set shift_buffer_delay 10.0
 set shift_fix_below 5.0
 set fill_window     3.0
 set eco_script      [info script]
-set eco_threads     $route_threads
+# The ECO router routes the whole block again and runs alone, so it takes
+# twelve threads (about 35 GB).
+set eco_threads     12
 
 if {[info exists ::env(ECO_THREADS)]} {
     set eco_threads $::env(ECO_THREADS)
@@ -137,12 +144,111 @@ foreach net [$block getNets] {
     }
 }
 
+# ---------------------------------------------------------------- port skew
+
+# The specification holds each register on a port path within 5% of the
+# period (47.05 ps) of the clock's mean arrival over all its registers, at
+# every corner. Run 04's tree tuning measured against the mean of the port
+# registers alone, which the late tone input registers themselves pulled up,
+# so they stayed up to 64 ps after the mean of all registers. Here the late
+# port registers get faster clock buffers on their path, nearest the register
+# first: the same cell in the next lower threshold voltage, whose layout is the
+# same, so the routed wires and their parasitics stay and the arrivals read
+# after each swap are those of the routed block. A swap is kept only if it
+# brings the worst register nearer the mean and leaves no port register
+# further out early than the target. The target is the latest arrival at SS,
+# which reads about 7% above sign-off's midway arrival.
+set port_clock       clk
+set port_skew_target 30.0
+set port_swap_max    40
+set vt_faster        {R L L SL SL SL}
+
+proc port_offsets {groups sinks} {
+    global port_clock
+    set mean [eco_mean_arrival $sinks]
+    set offsets {}
+    dict for {name inst} [dict get $groups $port_clock] {
+        dict set offsets $name [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $mean}]
+    }
+    return [list $mean $offsets]
+}
+
+proc port_extremes {offsets} {
+    set low 1e9
+    set high -1e9
+    set worst ""
+    dict for {name offset} $offsets {
+        set low [expr {min($low, $offset)}]
+        if {$offset > $high} {
+            set high $offset
+            set worst $name
+        }
+    }
+    return [list $low $high $worst]
+}
+
+proc swap_vt {inst master} {
+    replace_cell [$inst getName] $master
+}
+
+set port_groups [eco_port_registers $block]
+set port_sinks [eco_clock_sinks $port_clock]
+lassign [port_offsets $port_groups $port_sinks] mean offsets
+lassign [port_extremes $offsets] low high worst
+set port_skew_before [list $mean $low $high $worst]
+puts [format "port skew before: %d port registers, %d sinks, mean %.1f ps, %+.1f to %+.1f ps (%s)" \
+    [dict size $offsets] [llength $port_sinks] $mean $low $high $worst]
+
+set port_swaps {}
+set tried {}
+while {$high > $port_skew_target && [llength $port_swaps] < $port_swap_max} {
+    set candidate ""
+    foreach buffer [eco_clock_path [$block findInst $worst]] {
+        set master [[$buffer getMaster] getName]
+        if {![regexp {^(.*)_(R|L|SL)$} $master -> base vt] || [dict exists $tried [$buffer getName]]} {
+            continue
+        }
+        set next [dict get $vt_faster $vt]
+        if {$next ne $vt && [[ord::get_db] findMaster ${base}_$next] ne "NULL"} {
+            set candidate [list $buffer $master ${base}_$next]
+            break
+        }
+    }
+    if {$candidate eq ""} {
+        puts "port skew: no faster buffer left on the clock path of $worst"
+        break
+    }
+    lassign $candidate buffer old_master new_master
+    swap_vt $buffer $new_master
+    lassign [port_offsets $port_groups $port_sinks] new_mean new_offsets
+    lassign [port_extremes $new_offsets] new_low new_high new_worst
+    set worst_now [dict get $new_offsets $worst]
+    if {$worst_now < [dict get $offsets $worst] && $new_low >= -$port_skew_target} {
+        lappend port_swaps [list [$buffer getName] $old_master $new_master]
+        puts [format "port skew: %-24s %s -> %s, %s %+.1f -> %+.1f ps, all %+.1f to %+.1f ps" \
+            [$buffer getName] $old_master $new_master $worst [dict get $offsets $worst] $worst_now $new_low $new_high]
+        lassign [list $new_mean $new_offsets $new_low $new_high $new_worst] mean offsets low high worst
+    } else {
+        swap_vt $buffer $old_master
+        dict set tried [$buffer getName] 1
+        puts [format "port skew: %-24s %s -> %s undone, %s %+.1f ps, low %+.1f ps" \
+            [$buffer getName] $old_master $new_master $worst $worst_now $new_low]
+    }
+}
+set port_skew_after [list $mean $low $high $worst]
+puts [format "port skew after: %d swaps, mean %.1f ps, %+.1f to %+.1f ps (%s)" \
+    [llength $port_swaps] $mean $low $high $worst]
+
 # ---------------------------------------------------------------- repair
 
 global_route -start_incremental
 
+# Slew and capacitance first: run 04 left three pins over the SS slew limit,
+# of which the flow's extraction saw one, so repair keeps 10% from the limits.
+repair_design -slew_margin 10 -cap_margin 10
+
 # Port buffers are kept: setup repair may resize them but removes no buffer.
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_tns \
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns \
     -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_max
 
@@ -249,7 +355,16 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-detailed_placement
+# Slew repair puts its buffers along the routed wire, which may run over an
+# SRAM, so a new cell may need to move further than the placer's default
+# (47 um on run 04).
+foreach inst $touched {
+    if {![dict exists $placed_before [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        puts [format "  new %-24s at %.2f %.2f um" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+}
+detailed_placement -max_displacement {200 100}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed_before $name]} {
@@ -291,57 +406,33 @@ foreach net [$block getNets] {
     }
 }
 
-# The router stopped in run 04 on an untouched neighbour's pin that had lost
-# its access point (DRT-1231) once new cells stood beside it. The nets of
-# every cell within the fill window of a new or resized cell are rerouted too.
-set bin [ord::microns_to_dbu 5.0]
-set bins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+puts "$moved unchanged cells moved, [dict size $dirty] nets with new or moved pins"
+global_route -end_incremental
+
+# Run 04's ECO router stopped twice with DRT-1231 on untouched neighbours'
+# pins, once with the touched nets' wires destroyed and once with those of
+# every cell beside a new one (38,225 nets). Every signal wire is therefore
+# destroyed and the router routes the whole block again from the global
+# route's guides, which the changed nets have just had renewed.
+set wires_destroyed 0
+set unguided {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
         continue
     }
-    set box [$inst getBBox]
-    dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
-}
-set neighbours 0
-foreach inst $touched {
-    set box [$inst getBBox]
-    set x_min [expr {[$box xMin] - $window}]
-    set y_min [expr {[$box yMin] - $window}]
-    set x_max [expr {[$box xMax] + $window}]
-    set y_max [expr {[$box yMax] + $window}]
-    set candidates {}
-    for {set bx [expr {$x_min / $bin - 1}]} {$bx <= $x_max / $bin} {incr bx} {
-        for {set by [expr {$y_min / $bin - 1}]} {$by <= $y_max / $bin} {incr by} {
-            if {[dict exists $bins $bx,$by]} {
-                lappend candidates {*}[dict get $bins $bx,$by]
-            }
-        }
-    }
-    foreach near $candidates {
-        set near_box [$near getBBox]
-        if {[$near_box xMax] < $x_min || [$near_box xMin] > $x_max || [$near_box yMax] < $y_min || [$near_box yMin] > $y_max} {
-            continue
-        }
-        foreach iterm [$near getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND}
-                && ![dict exists $dirty [$net getName]]} {
-                dict set dirty [$net getName] $net
-                incr neighbours
-            }
-        }
-    }
-}
-puts "$moved unchanged cells moved, [dict size $dirty] nets rerouted, $neighbours of them beside new cells"
-
-dict for {name net} $dirty {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr wires_destroyed
+        if {![llength [$net getGuides]]} {
+            lappend unguided [$net getName]
+        }
     }
 }
-global_route -end_incremental
+puts "$wires_destroyed signal wires destroyed"
+if {[llength $unguided]} {
+    error "[llength $unguided] nets have no global route guide, such as [lrange $unguided 0 4]"
+}
 
 # ---------------------------------------------------------------- fill
 
@@ -358,6 +449,13 @@ global_connect
 check_placement -verbose
 
 # ---------------------------------------------------------------- routing
+
+# ECO_STOP_BEFORE_ROUTE names a database to write in place of routing, to
+# judge the repair before the router's hour is spent.
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)]} {
+    write_db $::env(ECO_STOP_BEFORE_ROUTE)
+    exit
+}
 
 set drc_report $reports/eco_drc.rpt
 file delete $drc_report
@@ -396,7 +494,14 @@ puts $report [format "%-24s %d" "cells added or resized" [llength $touched]]
 puts $report [format "%-24s %d" "unchanged cells moved" $moved]
 puts $report [format "%-24s %d" "fill cells removed" $fill_removed]
 puts $report [format "%-24s %d" "fill cells added" $fill_added]
-puts $report [format "%-24s %d" "nets rerouted" [dict size $dirty]]
+puts $report [format "%-24s %d" "nets with changed pins" [dict size $dirty]]
+puts $report [format "%-24s %d" "signal wires rerouted" $wires_destroyed]
+puts $report [format "%-24s %d" "clock buffer swaps" [llength $port_swaps]]
+foreach swap $port_swaps {
+    puts $report [format "  %-24s %s -> %s" {*}$swap]
+}
+puts $report [format "port skew before         mean %.1f ps, %+.1f to %+.1f ps (%s)" {*}$port_skew_before]
+puts $report [format "port skew after swaps    mean %.1f ps, %+.1f to %+.1f ps (%s)" {*}$port_skew_after]
 puts $report [format "%-24s %d" "router markers" $markers]
 puts $report [format "%-24s %d" "antenna nets" $antenna_nets]
 puts $report ""

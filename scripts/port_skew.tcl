@@ -5,7 +5,8 @@
 
 # Run as: DB=FILE SPEF=FILE openroad -no_splash -no_init -threads 4 -exit scripts/port_skew.tcl
 # Arrivals are the latest rising clock arrival at each port register's clock
-# pin at SS, with the extracted parasitics, in the functional mode.
+# pin at SS, with the extracted parasitics, in the functional mode, against
+# the mean over all registers of the clock.
 
 set threads_given [thread_count]
 source flow/corners.tcl
@@ -109,9 +110,18 @@ if {![dict size $groups]} {
 
 # ---------------------------------------------------------------- report
 
+# Offsets count from the clock's mean arrival over all its registers, as the
+# specification's port skew does; the mean of the port registers alone is
+# printed beside it.
+source flow/port_registers.tcl
 puts [format "%-10s %-16s %9s %9s %9s %9s" clock group registers mean_ps low_ps high_ps]
-# A register behind ports of two groups counts once in the clock's mean.
+# A register behind ports of two groups counts once in the port mean.
 dict for {root by_group} $groups {
+    set sinks [eco_clock_sinks $root]
+    if {![llength $sinks]} {
+        fail "no register clock pin on $root"
+    }
+    set mean [eco_mean_arrival $sinks]
     set arrivals {}
     dict for {group registers} $by_group {
         dict for {name inst} $registers {
@@ -123,7 +133,7 @@ dict for {root by_group} $groups {
         set sum [expr {$sum + $arrival}]
     }
     set count [dict size $arrivals]
-    set mean [expr {$sum / $count}]
+    set port_mean [expr {$sum / $count}]
     set clock_low 1e9
     set clock_high -1e9
     dict for {group registers} $by_group {
@@ -141,5 +151,6 @@ dict for {root by_group} $groups {
         puts [format "%-10s %-16s %9d %+9.1f %+9.1f %+9.1f" $root $group [dict size $registers] \
             [expr {$group_sum / [dict size $registers]}] $low $high]
     }
-    puts [format "%-10s %-16s %9d %9.1f %+9.1f %+9.1f" $root all $count $mean $clock_low $clock_high]
+    puts [format "%-10s %-16s %9d %+9.1f %+9.1f %+9.1f" $root ports $count [expr {$port_mean - $mean}] $clock_low $clock_high]
+    puts [format "%-10s %-16s %9d %9.1f" $root "all registers" [llength $sinks] $mean]
 }
