@@ -284,8 +284,13 @@ signoff: $(OUT)/final.gds $(OUT)/reports/route_timing.rpt
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# After a change that moves the main figures, the sign-off run is made with
+# SIGNOFF_ARGS=--record, which writes runs/signoff.csv for the next runs to
+# compare with.
+SIGNOFF_ARGS :=
+
 signoff-run:
-	signoff run signoff/clic.toml -j $(CI_JOBS)
+	signoff run signoff/clic.toml -j $(CI_JOBS) $(SIGNOFF_ARGS)
 
 scan-shift:
 	scripts/scan_shift.sh $(OUT)/final.odb

@@ -405,16 +405,33 @@ nets keep the default routing rule, because double-width wires broke the
 rect-only rule at their bends. A flip-flop that the builder leaves on a branch
 net among leaf buffers gets a leaf buffer beside it.
 
-The port budgets count from the mean clock arrival at the port registers, and
-the specification holds each port register within 47.05 ps of that mean. The
-tree builder's sub-regions reach into the notch, so the tone input registers
-at the inner corner sat at the end of long branch wires, up to 86 ps after
-the mean. After the build, port registers more than 20 ps late move to new
-leaf buffers under one BUFx24 tap on the net two levels above, placed among
-them, and those more than 35 ps early get a delaying leaf buffer. A leaf whose
-SS clock-pin slew exceeds 50 ps (about 48 ps at TT, against the
-specification's 60 ps) is split in two by position. Each change is kept only
-if it brings the leaf's registers nearer the mean.
+The port budgets count from the mean clock arrival over all registers of the
+clock, and the specification holds each register on a port path within
+47.05 ps (5% of the period) of that mean, at every corner. The tree builder's
+sub-regions reach into the notch, so the tone input registers at the inner
+corner sit at the end of long branch wires. After the build, port registers
+more than 20 ps late move to new leaf buffers under one BUFx24 tap on the net
+two levels above, placed among them, and those more than 35 ps early get a
+delaying leaf buffer. A leaf whose SS clock-pin slew exceeds 50 ps (about
+48 ps at TT, against the specification's 60 ps) is split in two by position.
+Each change is kept only if it brings the leaf's registers nearer the mean.
+That step measures against the mean of the port registers alone, which the
+late tone registers themselves pull up, so on run 04 they stayed up to 64 ps
+after the mean of all registers.
+
+The ECO stage therefore ends the tuning on the routed block, against the mean
+of all registers, with the flow's extraction at SS. It swaps the clock buffers
+on the path of the latest port register, nearest the register first, to the
+same cell in the next lower threshold voltage (RVT to LVT to SLVT). The cells'
+layouts differ only in the threshold-voltage layer, so the routed wires and
+their parasitics stay and each swap is timed exactly. A swap is kept only if
+it brings that register nearer the mean and leaves no port register more than
+30 ps early; the stage stops when the latest is within 30 ps, which is about
+28 ps in sign-off's terms (its arrival is midway between the early and late
+derated times, and its extraction reads about 2.5% less). On run 04's routed
+database 22 swaps on the tone branch (nine port leaves, their tap, two leaves
+and one branch buffer) moved the port registers from -14.7 to +63.9 ps to
+-14.2 to +23.3 ps.
 
 Scan is full scan except the four reset-synchronizer flip-flops, in 16 chains
 stitched by location (chains 0 to 14 on ``clk``, chain 15 on ``ring_clk``).

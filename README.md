@@ -65,7 +65,7 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 | `make route` | Clock trees with the port registers tuned to their mean arrival, repair at SS, TT and FF, global and detailed routing, the scripted reroute of the router's last markers, the ECO stage (repair in both modes on extracted parasitics, incremental reroute), and the extracted timing report with the routed picture |
 | `make gds` | The GDS, streamed by KLayout with the platform's layer map; the SRAMs stay empty cells |
 | `make views` | The hand-off views in build/clic/views (GDS, abstract LEF, SS and FF Liberty, netlist with and without supplies, SPEF, standalone SDC of both modes), each read back once by OpenROAD or KLayout |
-| `make signoff` | Rebuilds what is missing up to the GDS, builds the views, runs `signoff run signoff/clic.toml` (both modes, every corner) and the project's own checks below on the final database and netlists, and counts their verdicts |
+| `make signoff` | Rebuilds what is missing up to the GDS, builds the views, runs `signoff run signoff/clic.toml` (both modes, every corner) and the project's own checks below on the final database and netlists, and counts their verdicts; `make signoff SIGNOFF_ARGS=--record CI_JOBS=14` writes the run's figures to runs/signoff.csv after a change that moves them |
 | `make check-floorplan` | Holds the detailed placement to the floorplan and scan targets |
 | `python3 model/gen_cases.py` | Regenerates tests/cases from the reference model |
 | `scripts/reset_sim.sh` | Four-state Icarus simulation: no control output unknown after reset (`--netlist` for the synthesized netlist) |
