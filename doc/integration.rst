@@ -8,9 +8,12 @@ Delaware-CLIC integration notes
 ``clic`` is a flat ASAP7 hard macro with six SRAMs. A chip holds four
 instances, one per carrier. This document gives what the chip must provide
 to each instance and what it may assume. Every measured figure comes from
-the routed database of run 04 before its ECO stage (flow at commit 11b5be0,
-RTL frozen at 71c8a0f), unless it names run 03. Figures that rest on the
-SRAMs' typical-only and abstract views are marked as estimates.
+the routed database of the release run, run 05 (RTL frozen at 71c8a0f),
+where it names run 05. Figures that name run 04 come from run 04's routed
+database before its ECO stage (flow at commit 11b5be0); the pin, supply and
+scan tables that flow/views_tables.tcl writes are identical in both runs.
+Figures that rest on the SRAMs' typical-only and abstract views are marked
+as estimates.
 
 ``make views`` writes the hand-off views into ``build/clic/views`` and reads
 each of them back. The views are listed below.
@@ -177,19 +180,19 @@ each interface to the arrival at the block's port registers, because the port
 budgets of section 6 count from that arrival. The tables below give the clock
 arrival at the registers behind each interface's ports, at the port
 registers' clock pins, with propagated clocks, the extracted parasitics and
-the SDC's 5% derates (run 04, written by flow/timing_model.tcl).
+the SDC's 5% derates (run 05, written by flow/timing_model.tcl).
 
 The figures at SS (0.63 V, 100 C) are given below, in ps.
 
 =========  ==========  =========  =========  ========  ========  ==========  =========  ==========
 Interface  Clock       Registers  Late mean  Late min  Late max  Early mean  Early min  Early max
 =========  ==========  =========  =========  ========  ========  ==========  =========  ==========
-Tone       clk         197        432.0      394.4     455.8     377.7       344.1      399.2
-Output     clk         113        405.3      388.9     416.5     345.3       333.4      354.0
-Bundle     clk         206        399.8      377.1     414.6     346.0       328.0      357.4
-Scan       clk         30         394.2      370.3     413.7     340.1       315.0      356.8
-Ring       ring_clk    33         86.9       83.8      91.7      72.9        70.6       76.3
-Scan       ring_clk    2          89.6       87.9      91.3      74.8        73.7       76.0
+Tone       clk         197        408.7      394.0     414.9     357.9       343.7      364.7
+Output     clk         113        404.9      390.5     415.8     345.0       334.2      353.4
+Bundle     clk         206        400.1      377.2     414.4     346.2       328.0      357.3
+Scan       clk         30         394.4      370.3     413.6     340.3       315.1      356.7
+Ring       ring_clk    33         87.1       83.7      90.6      73.0        70.4       75.5
+Scan       ring_clk    2          89.5       88.4      90.7      74.8        74.0       75.6
 =========  ==========  =========  =========  ========  ========  ==========  =========  ==========
 
 The figures at FF (0.77 V, 0 C) are given below, in ps.
@@ -197,34 +200,34 @@ The figures at FF (0.77 V, 0 C) are given below, in ps.
 =========  ==========  =========  =========  ========  ========  ==========  =========  ==========
 Interface  Clock       Registers  Late mean  Late min  Late max  Early mean  Early min  Early max
 =========  ==========  =========  =========  ========  ========  ==========  =========  ==========
-Tone       clk         197        253.3      220.3     272.3     220.9       192.7      237.9
-Output     clk         113        234.7      220.5     244.0     200.7       189.9      207.9
-Bundle     clk         206        234.2      214.6     247.7     202.3       186.7      213.3
-Scan       clk         30         229.9      211.6     246.8     198.3       181.1      212.6
-Ring       ring_clk    33         51.9       49.3      56.6      43.7        41.6       47.3
-Scan       ring_clk    2          54.6       53.0      56.2      45.8        44.5       47.0
+Tone       clk         197        244.1      220.2     257.2     213.1       192.6      225.3
+Output     clk         113        234.3      222.3     243.3     200.4       191.3      207.3
+Bundle     clk         206        234.2      214.7     247.3     202.3       186.8      213.0
+Scan       clk         30         230.0      211.2     246.4     198.3       180.8      212.3
+Ring       ring_clk    33         52.2       49.2      55.4      43.9        41.5       46.4
+Scan       ring_clk    2          54.5       53.5      55.4      45.7        45.0       46.4
 =========  ==========  =========  =========  ========  ========  ==========  =========  ==========
 
-The tone registers spread over 61.4 ps at SS, because they sit at the far end
-of the ungated tree. The port registers' clock skew is open in run 04.
-Sign-off reads 63.7 ps at SS against the specification's limit of 47.05 ps,
-with 115 of the 523 port registers of ``clk`` over it, and the item is still
-pending. The latest register is ``u_tone_in.pin_data[68]_reg``.
+The tone registers sit at the far end of the ungated tree. In run 04 they
+arrived up to 455.8 ps late at SS; in run 05 they lie from 394.0 to 414.9 ps,
+inside the spread of the other interfaces, because the ECO stage put the
+clock buffers of their branch in a lower threshold voltage (specification,
+section 8.4).
 
 5.2 Insertion delay in the models
 ---------------------------------
 
 Each timing model gives the block's insertion delay as ``min_clock_tree_path``
 and ``max_clock_tree_path`` on its clock pins. The values are listed below, in
-ps, rise and fall (run 04).
+ps, rise and fall (run 05).
 
 ==========  ======  ==============  ==============
 Clock       Corner  Min             Max
 ==========  ======  ==============  ==============
-clk         SS      316.9 / 333.9   471.5 / 529.2
-clk         FF      178.0 / 182.9   299.8 / 318.6
-ring_clk    SS      74.0 / 84.7     87.4 / 97.6
-ring_clk    FF      43.4 / 45.1     54.0 / 56.0
+clk         SS      318.1 / 334.0   476.9 / 534.8
+clk         FF      178.4 / 183.4   304.6 / 324.0
+ring_clk    SS      73.8 / 84.6     86.6 / 96.8
+ring_clk    FF      43.3 / 45.1     53.0 / 55.1
 ==========  ======  ==============  ==============
 
 The models' arcs count from the clock pins and include the block's trees, so
@@ -273,7 +276,10 @@ read. They hold numbers only, in ps and fF, and source no other file. The
 reference register is ``u_reest.buffer.store[1][9]_reg/CLK`` for ``clk`` in
 the functional mode, ``u_estimates.queue_data[0][50]_reg/CLK`` in the shift
 mode, and ``u_ring.output_buffer.out_data[3]_reg/CLK`` for ``ring_clk`` in both
-(run 04).
+(run 04). In run 05 they are ``u_reest.divide_hi[12]_reg/CLK``,
+``u_estimates.est.hold_data[95]_reg/CLK`` and
+``u_ring.marker_errors[3]_reg/CLK``: the reference is the register nearest
+the mean, so it moves with the tree.
 
 7 Resets
 ========
@@ -372,9 +378,10 @@ arcs include its delay into the pin. The extraction rules hold one model, so
 the SS and FF SPEF files are one extraction.
 
 Timed in the read-back top with propagated clocks and zero external delays,
-``clk`` to ``out_valid`` takes 779.8 ps at SS and 428.6 ps at FF (run 04). The
-SS model requires 141.1 ps of hold on ``tone_valid`` after ``clk`` at the
-block's pin (run 04).
+``clk`` to ``out_valid`` takes 778.2 ps at SS and 427.8 ps at FF (run 05; 779.8
+and 428.6 ps in run 04). The SS model requires 100.3 ps of hold on
+``tone_valid`` after ``clk`` at the block's pin (run 05; 141.1 ps in run 04,
+when the tone registers were clocked later).
 
 11 Power
 ========
