@@ -161,8 +161,9 @@ up to 80 um along M9 and would exceed the 2% limit at any legal M9 width
 (specification, section 8.5).
 
 The block's static drop from those crossings to its cells is at most 1.5% of
-the supply by its grid design, and sign-off read 1.24% on VDD and 1.03% on VSS in
-run 04, an estimate because the SRAM powers are the specification's figures. The chip's drop to the crossings comes on top,
+the supply by its grid design, and sign-off read 1.25% on VDD (8.72 mV) and
+1.03% on VSS (7.21 mV) in run 05 (1.24% and 1.03% in run 04), an estimate
+because the SRAM powers are the specification's figures. The chip's drop to the crossings comes on top,
 so the chip's IR budget must allow for the block's share. A coarser top grid
 is outside the block's figures. Run 03 used feed points at the strap ends and
 read 3.92% on VDD and 8.20% on VSS, which is not a figure to integrate
@@ -386,8 +387,8 @@ when the tone registers were clocked later).
 11 Power
 ========
 
-The block draws 54.49 mW on the bench's workload (signoff power, run 04), so
-the four instances draw about 218 mW. Both figures are estimates, because the
+The block draws 54.57 mW on the bench's workload (signoff power, run 05;
+54.49 mW in run 04), so the four instances draw about 218 mW. Both figures are estimates, because the
 SRAMs' power comes from their typical-only and abstract views. For the IR
 analysis the specification's SRAM figures are used: 2.0 mW for each 256x128,
 1.2 mW for each 256x64 and 0.7 mW for the 256x32 (specification, section 7).

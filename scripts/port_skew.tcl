@@ -34,50 +34,8 @@ set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- port registers
 
-# Registers reached from a port through logic alone, in either direction.
-proc registers_behind {net direction} {
-    set found {}
-    set seen {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        if {[dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        if {$direction eq "in"} {
-            set steps {}
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend steps [$iterm getInst]
-                }
-            }
-        } else {
-            set driver [$net getFirstOutput]
-            set steps [expr {$driver eq "NULL" ? {} : [list [$driver getInst]]}]
-        }
-        foreach inst $steps {
-            if {[$inst findITerm CLK] ne "NULL"} {
-                lappend found $inst
-                continue
-            }
-            if {[[$inst getMaster] isBlock]} {
-                continue
-            }
-            foreach iterm [$inst getITerms] {
-                set next [$iterm getNet]
-                if {$next eq "NULL"} {
-                    continue
-                }
-                if {($direction eq "in" && [$iterm isOutputSignal]) || ($direction eq "out" && [$iterm isInputSignal])} {
-                    lappend nets $next
-                }
-            }
-        }
-    }
-    return [lsort -unique $found]
-}
+# The register search is the ECO stage's.
+source flow/port_registers.tcl
 
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -96,7 +54,7 @@ foreach bterm [$block getBTerms] {
     }
     set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
     regsub {\[.*} $name {} group
-    foreach inst [registers_behind [$bterm getNet] $direction] {
+    foreach inst [eco_registers_behind [$bterm getNet] $direction] {
         set root [clock_root $inst]
         if {$root eq ""} {
             fail "no clock port behind [$inst getName]"
@@ -113,7 +71,6 @@ if {![dict size $groups]} {
 # Offsets count from the clock's mean arrival over all its registers, as the
 # specification's port skew does; the mean of the port registers alone is
 # printed beside it.
-source flow/port_registers.tcl
 puts [format "%-10s %-16s %9s %9s %9s %9s" clock group registers mean_ps low_ps high_ps]
 # A register behind ports of two groups counts once in the port mean.
 dict for {root by_group} $groups {
