@@ -9,9 +9,10 @@ Each run that decided something is listed below with the stage it reached.
 Slack is the worst setup slack at SS (0.63 V, 100 C) with scan flip-flops,
 clock gates, 5% OCV and 30 ps of uncertainty, on ideal clocks before the clock
 tree for runs 01 and 02, and with the built trees and extracted parasitics
-for runs 03 and 04, whose hold column is the worst at FF and whose DRC column
+for runs 03 to 05, whose hold column is the worst at FF and whose DRC column
 counts the router's markers and the kit deck's judged markers. Run 04's figures
-are from before its ECO stage.
+are from before its ECO stage. Run 05 is the release run, built by ``make
+signoff`` from a clean checkout.
 
 ====  ===========================  ===================  ========  ========  ======  ========  =====  ============  ========
 Run   Commit                       Stage reached        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)    Record
@@ -20,9 +21,10 @@ Run   Commit                       Stage reached        WNS (ps)  TNS (ps)  Hold
 02    b156a56 (flow) on 71c8a0f    Detailed placement   +9.9      0         n/a     n/a       n/a    34,533 die    02_scan_enable_repair.rst
 03    0feb16a (flow) on 71c8a0f    GDS, whole sign-off  +11.5     0         -17.3   0         0/60   34,533 die    03_clock_tree_and_route.rst
 04    11b5be0 (flow) on 71c8a0f    GDS, whole sign-off  -10.0     -68.9     -3.9    0         0/0    34,533 die    04_closure.rst
+05    76423ee (flow) on 71c8a0f    Release, sign-off    +5.7      0         +11.0   0         0/0    34,533 die    05_release.rst
 ====  ===========================  ===================  ========  ========  ======  ========  =====  ============  ========
 
 The area is the die's bounding box, 214.60 um by 160.92 um, of which the L
 holds 29,688 um2. The layout pictures are placed.png, routed.png and
-routed_metal.png (all run 04, before its ECO stage) in this folder. signoff.csv
-holds run 04's recorded figures.
+routed_metal.png (placed.png from run 05's placement, the others from run 05's
+final database) in this folder. signoff.csv holds run 05's recorded figures.

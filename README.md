@@ -6,14 +6,14 @@ and the neighbor cell's downlink point on every tone by max-log ML,
 re-estimates the interferer channel of each 2-PRB bundle by least squares, and
 after one to three passes outputs the tones with the interference removed. It
 is one flat ASAP7 macro, `clic`, at 1.0625 GHz (941 ps) with six SRAMs, and
-processes one 273-PRB, 30 kHz carrier. The design is not signed off yet:
-the whole sign-off of run 04 leaves setup at SS (10.0 ps on 19 endpoints),
-hold at FF (3.9 ps on two SRAM data inputs), the port registers' clock skew
-and three slew violations open, as listed in signoff/pending.
+processes one 273-PRB, 30 kHz carrier. The block is signed off: run 05,
+`make signoff` from a clean checkout with an empty build folder, gave SIGNOFF
+PASS with every project check passing, and `signoff run --release` passed on
+the same build (runs/05_release.rst). signoff/pending is empty.
 
-![Routed layout, run 04](runs/routed_metal.png)
+![Routed layout, run 05](runs/routed_metal.png)
 
-The picture shows run 04's GDS on M2 to M7: the window SRAMs hang from the
+The picture shows run 05's GDS on M2 to M7: the window SRAMs hang from the
 top edge beside the empty notch, the estimates SRAM stands near the left edge
 and the decisions SRAM at the right edge of the lower leg. Wires cross the
 SRAMs on M5 to M7. runs/routed.png shows the same layout with the flip-flops
@@ -26,24 +26,25 @@ measured figures.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS | 941 ps | setup -10.0 ps on 19 endpoints (bnd_out_ready fan-out), extracted, routed | run 04 before its ECO, 11b5be0, open |
-| Ring clock | 10 ns | met in the same run | run 04, 11b5be0 |
-| Hold at every corner, both modes | met | -3.9 ps at FF on 2 SRAM data inputs (estimate), TT and SS met | run 04, 11b5be0, open |
-| Port clock skew | at most 47.05 ps | 63.7 ps at SS (115 of 523 port registers over) | run 04, 11b5be0, open |
-| Clock-pin slew at TT | at most 60 ps | 44.1 ps | run 04, 11b5be0 |
-| Slew, capacitance, port buffers | Liberty limits, a buffer at every port | 3 pins at 346.4 ps against 320 ps; every port buffered | run 04, 11b5be0, open |
-| Throughput, two passes | at most 2,700 cycles a window | 2,461 (`window_cycles`) | signoff bench, run 04 |
-| Bit-exact against the model | all runs | 16 of 16 bench items pass, gate-level runs on both netlists | signoff bench and gatesim, run 04 |
-| Coverage | 90% lines and branches | 100% and 100% | signoff coverage, run 04 |
-| Mutants | 26 of 30, 14 of 20 | passed (86.7%, control 100%) | signoff mutants, run 04 |
-| Cells (estimate) | about 50,000 | 67,659 synthesized | signoff size, run 04 |
-| Die area (goal) | at most 34,533 um2 | 34,533 um2 (214.60 x 160.92 um) | signoff goals, run 04 |
-| SLVT share | at most 35% | 8.4% of cells | run 04, scripts/density_report.tcl |
-| Signal layers | M1 to M7, grid M8 and M9 | routed on M2 to M7, no router marker | run 04, signoff routing |
-| Static IR drop | at most 2% per rail | 1.24% VDD, 1.03% VSS, fed from the chip's top grid (estimate) | run 04, signoff ir |
-| DRC, LVS, antennas | clean | no judged DRC marker, LVS clean, no antenna violation | run 04 |
-| Power | reported | 54.49 mW on the workload (estimate) | run 04 |
-| Utilization | 54% at the floorplan | 54.2% of the L at the floorplan, 57.8% routed (cells and macros, fill excluded) | run 04, scripts/density_report.tcl |
+| Core clock at SS | 941 ps | setup +5.7 ps (bnd_out_ready to u_estimates.bnd_out_data[8]_reg), TNS 0, extracted, routed; +134.0 ps at TT, +192.9 ps at FF | run 05, 76423ee |
+| Ring clock | 10 ns | met in both modes | run 05, 76423ee |
+| Hold at every corner, both modes | met | +11.0 ps at FF (an SRAM data input, estimate), +28.5 ps at TT, +34.8 ps at SS; shift mode alike | run 05, 76423ee |
+| Port clock skew | at most 47.05 ps | 26.3 ps at SS, 29.3 ps at TT, 31.1 ps at FF (0 of 523 port registers over) | run 05, 76423ee |
+| Clock-pin slew at TT | at most 60 ps | 44.0 ps | run 05, 76423ee |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | worst slew 287.2 ps against 320 ps at SS, every port buffered | run 05, 76423ee |
+| Throughput, two passes | at most 2,700 cycles a window | 2,461 (`window_cycles`) | signoff bench, run 05 |
+| Bit-exact against the model | all runs | 16 of 16 bench items pass, gate-level runs on both netlists | signoff bench and gatesim, run 05 |
+| Coverage | 90% lines and branches | 100% and 100% | signoff coverage, run 05 |
+| Mutants | 26 of 30, 14 of 20 | passed (86.7%, control 100%) | signoff mutants, run 05 |
+| Cells (estimate) | about 50,000 | 67,659 synthesized | signoff size, run 05 |
+| Die area (goal) | at most 34,533 um2 | 34,533 um2 (214.60 x 160.92 um) | signoff goals, run 05 |
+| SLVT share | at most 35% | 8.4% of cells | run 05, scripts/density_report.tcl |
+| Signal layers | M1 to M7, grid M8 and M9 | routed on M2 to M7, no router marker | run 05, signoff routing |
+| Static IR drop | at most 2% per rail | 1.25% VDD, 1.03% VSS, fed from the chip's top grid (estimate) | run 05, signoff ir |
+| DRC, LVS, antennas | clean | no judged DRC marker, LVS clean, no antenna violation | run 05 |
+| Accumulator loop | met at SS with no exception | worst re-estimation accumulator +27.0 ps, no exception covers one | run 05, scripts/accumulator_loop.tcl |
+| Power | reported | 54.57 mW on the workload (estimate) | run 05 |
+| Utilization | 54% at the floorplan | 54.2% of the L at the floorplan, 57.9% routed (cells and macros, fill excluded) | run 05, scripts/density_report.tcl |
 
 Figures through the SRAMs rest on their typical-only Liberty with a 10%
 derate and are estimates. `ENGINES` is 4, the accepted value whose cell count
@@ -62,7 +63,7 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 |---|---|
 | `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its gate and floorplan check, and `signoff run --early` on the placed database |
 | `make place` | Synthesis through detailed placement with the timing report and picture |
-| `make route` | Clock trees with the port registers tuned to their mean arrival, repair at SS, TT and FF, global and detailed routing, the scripted reroute of the router's last markers, the ECO stage (repair in both modes on extracted parasitics, incremental reroute), and the extracted timing report with the routed picture |
+| `make route` | Clock trees with the port registers tuned, repair at SS, TT and FF, global and detailed routing, the scripted reroute of the router's last markers, the ECO stage (port skew by threshold-voltage swaps of clock buffers, slew, setup and hold repair in both modes on extracted parasitics, the whole block rerouted from its guides), and the extracted timing report with the routed picture |
 | `make gds` | The GDS, streamed by KLayout with the platform's layer map; the SRAMs stay empty cells |
 | `make views` | The hand-off views in build/clic/views (GDS, abstract LEF, SS and FF Liberty, netlist with and without supplies, SPEF, standalone SDC of both modes), each read back once by OpenROAD or KLayout |
 | `make signoff` | Rebuilds what is missing up to the GDS, builds the views, runs `signoff run signoff/clic.toml` (both modes, every corner) and the project's own checks below on the final database and netlists, and counts their verdicts; `make signoff SIGNOFF_ARGS=--record CI_JOBS=14` writes the run's figures to runs/signoff.csv after a change that moves them |
@@ -72,7 +73,7 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 | `scripts/scan_shift.sh [DB]` | Flushes a pattern through all 16 scan chains of a stitched database's netlist (the final one in `make signoff`) |
 | `openroad -exit scripts/density_report.tcl` | Utilization of the L, SLVT share against the 35% limit, and region and tile densities (`PLACED_DB=FILE`) |
 | `openroad -exit scripts/accumulator_loop.tcl` | Every accumulator register-to-register path at SS, on extracted parasitics with `SPEF=FILE`, with no exception covering it |
-| `openroad -exit scripts/port_skew.tcl` | Clock arrival at the port registers by port group against their mean, at SS on extracted parasitics (`DB=FILE SPEF=FILE`) |
+| `openroad -exit scripts/port_skew.tcl` | Clock arrival at the port registers by port group against the mean over all registers of the clock, at SS on extracted parasitics (`DB=FILE SPEF=FILE`) |
 | `openroad -exit scripts/power_sources.tcl` | Regenerates signoff/power_sources.toml, the IR feed points where the chip's top grid crosses the M9 straps |
 
 `.ci/run` installs what is missing and calls `make ci`.
@@ -104,13 +105,11 @@ test, named in its commit.
 
 ## Open items
 
-The items that the whole sign-off of run 04 leaves open stand in
-signoff/pending, each with its figure: setup at SS on the `bnd_out_ready`
-fan-out, hold at FF on two SRAM data inputs, the port registers' clock skew
-and three pins over the slew limit. Run 04's figures are from before its ECO
-stage (runs/04_closure.rst). The ECO stage's router stopped on run 04 with
-DRT-1231 on an untouched pin beside a new cell, and again when it rerouted the
-nets of every neighbour too, so `make signoff` stops at its ECO stage until
-that is mended. A clean `make signoff` rebuilds the block in
-about three hours on eight threads, most of it in global and detailed
-routing and the ECO stage.
+None of the specification's targets is open: signoff/pending is empty after
+run 05. What the sign-off leaves out or estimates is stated in its notes and
+in runs/05_release.rst: figures through the SRAMs rest on their typical-only
+views, the SRAMs are black boxes in DRC and LVS, the kit has no antenna rules
+and no LVS deck, and the DRC deck ran on 75 of the die's 374 windows. Setup at
+SS holds by 5.7 ps. A clean `make signoff` takes about four hours on this
+machine, most of it in global routing, detailed routing and the ECO stage,
+whose router routes the whole block again (51 minutes on 12 threads).
