@@ -174,7 +174,10 @@ all of clk      515         -28.2 to +50.6            -35.8 to +42.9
   early bundle registers moved further out. This is the second attempt that
   missed (run 03 had no tuning). A third should build the tone input
   registers' tree from a tap placed at the inner corner before the tree is
-  built, and judge it on global-route parasitics.
+  built, and judge it on global-route parasitics. (Run 05 found another
+  cause: the tuning measured against the mean of the port registers, where
+  the specification counts from the mean of all registers; see
+  runs/05_release.rst, section 1.)
 - Setup at SS on the ``bnd_out_ready`` fan-out, 10.0 ps, and hold at FF on
   two SRAM data inputs, 3.9 ps, are left to the ECO stage.
 - Three pins over the slew limit: the ECO stage runs no electrical repair.
