@@ -58,7 +58,9 @@ At commit 3789321 the twelve runs reach 100% of the RTL's lines (1,207) and
 branches (540) in signoff's coverage check, and the mutant check passes its
 bars with 26 of 30 mutants caught over all modules and 20 of 20 in control
 logic. In the whole sign-off of run 03 (RTL 71c8a0f) coverage reads 100% of
-1,212 lines and 544 branches, and the mutant check passes again. Coverage is
+1,212 lines and 544 branches, and the mutant check passes again; the release
+run (run 05, same RTL) reads the same coverage and the same four survivors,
+and its bench and gate-level runs on both netlists pass. Coverage is
 part of CI from the RTL freeze. The four survivors were each traced at the
 ports in all twelve runs,
 and none changes a port in any cycle. They are listed below.
