@@ -231,6 +231,7 @@ $(VIEWS)/readback.ok: $(VIEW_FILES) flow/views_readback.tcl flow/views_gds.py
 	$(call run,views_top,READBACK=top $(VIEW_OPENROAD) flow/views_readback.tcl)
 	$(call run,views_netlist,READBACK=netlist $(VIEW_OPENROAD) flow/views_readback.tcl)
 	$(call run,views_power,READBACK=power $(VIEW_OPENROAD) flow/views_readback.tcl)
+	$(call run,views_grid,READBACK=grid $(VIEW_OPENROAD) flow/views_readback.tcl)
 	$(call run,views_gds,klayout -b -r flow/views_gds.py -rd gds_file=$(VIEWS)/clic.gds \
 		-rd lef_file=$(VIEWS)/clic.lef -rd lyp_file=$(PLATFORM)/KLayout/asap7.lyp)
 	@touch $@

@@ -3,7 +3,7 @@
 # Hand-off views read back as an integrator would
 # ==============================================================================
 
-# Run as: READBACK=top|netlist|power openroad -threads 2 -exit flow/views_readback.tcl
+# Run as: READBACK=top|netlist|power|grid openroad -threads 2 -exit flow/views_readback.tcl
 # Any view may be replaced through its variable (VIEW_LEF, VIEW_SS_LIB and so on).
 
 source flow/settings.tcl
@@ -282,5 +282,184 @@ switch $::env(READBACK) {
         read_standalone_sdc $shift_sdc
         set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
         puts [format "readback: supply netlist with $loads VSS pins and $sram_supplies SRAM supply pins, shift SDC setup %.1f ps without parasitics" $setup]
+    }
+    grid {
+        # ---------------------------------------------------------------- the chip's top grid over the block
+
+        # The integration notes (supplies, grid feed) have the chip's top grid
+        # cross the block on the Pad layer with horizontal straps every 40 um,
+        # VSS at 10 um and VDD at 20 um plus a multiple of 40 um above the
+        # block's bottom edge, each landing by V9 on every M9 strap of its net
+        # that it crosses. This small top builds that grid with pdngen over a
+        # placed clic read from the LEF, so that the block's obstructions act
+        # as a chip tool's would, and counts the landings on each strap.
+        read_kit_lefs
+        clean_read read_lef $lef_file
+        set master [[ord::get_db] findMaster clic]
+        if {$master eq "NULL"} {
+            error "readback: $lef_file defines no clic"
+        }
+        set width [ord::dbu_to_microns [$master getWidth]]
+        set height [ord::dbu_to_microns [$master getHeight]]
+
+        # pdngen stops at an obstruction on the Pad layer but not on V9, so
+        # both are asked for here.
+        foreach box [$master getObstructions] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer in {V9 Pad}} {
+                error "readback: $lef_file obstructs $layer, which the chip's grid needs, at [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
+            }
+        }
+
+        set top_file $build/views_work/clic_grid.v
+        file mkdir [file dirname $top_file]
+        set file [open $top_file w]
+        puts $file "module clic_grid ();"
+        puts $file "  clic block ();"
+        puts $file "endmodule"
+        close $file
+        clean_read read_verilog $top_file
+        # The grid needs no timing, so no Liberty is read.
+        clean_read -allow {^.*ORD-2011\] LEF master clic has no liberty cell\.$} link_design clic_grid
+
+        # The block sits 21.6 um inside the top's die, a whole number of sites
+        # and rows, so that the core's bottom is the block's bottom edge.
+        set margin 21.6
+        initialize_floorplan -site $site \
+            -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
+            -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
+        set block [ord::get_db_block]
+        set inst [$block findInst block]
+        $inst setOrigin [ord::microns_to_dbu $margin] [ord::microns_to_dbu $margin]
+        $inst setPlacementStatus FIRM
+
+        add_global_connection -net VDD -inst_pattern {^block$} -pin_pattern {^VDD$} -power
+        add_global_connection -net VSS -inst_pattern {^block$} -pin_pattern {^VSS$} -ground
+        global_connect
+        set_voltage_domain -name CORE -power VDD -ground VSS
+
+        # Straps of 2 um, the Pad layer's spacing, at the notes' offsets from
+        # the block's bottom edge, the core's bottom. pdngen's offset places
+        # a horizontal strap's centre line.
+        set strap_width 2.0
+        set pitch 40.0
+        define_pdn_grid -name top -voltage_domains CORE
+        foreach {net centre} {VSS 10.0 VDD 20.0} {
+            add_pdn_stripe -grid top -layer Pad -width $strap_width -pitch $pitch \
+                -offset $centre -nets $net
+        }
+        define_pdn_grid -name block -macro -instances block -voltage_domains CORE
+        add_pdn_connect -grid block -layers {M9 Pad}
+        sta::redirect_string_begin
+        set failed [catch {pdngen} message]
+        set text [sta::redirect_string_end]
+        puts -nonewline $text
+        if {$failed} {
+            error "readback: pdngen over the block: $message"
+        }
+
+        # The block's M9 straps in the top, from its supply pins.
+        set origin_x $margin
+        set origin_y $margin
+        set straps {}
+        foreach mterm [$master getMTerms] {
+            set net [$mterm getName]
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                continue
+            }
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[[$box getTechLayer] getName] ne "M9"} {
+                        continue
+                    }
+                    lappend straps [list $net \
+                        [expr {$origin_x + [ord::dbu_to_microns [$box xMin]]}] \
+                        [expr {$origin_y + [ord::dbu_to_microns [$box yMin]]}] \
+                        [expr {$origin_x + [ord::dbu_to_microns [$box xMax]]}] \
+                        [expr {$origin_y + [ord::dbu_to_microns [$box yMax]]}]]
+                }
+            }
+        }
+        if {[llength $straps] != 50} {
+            error "readback: [llength $straps] M9 supply straps in $lef_file, 50 expected"
+        }
+
+        # The grid's Pad straps and V9 cuts, net by net.
+        set pad_straps {VDD {} VSS {}}
+        set cuts {VDD {} VSS {}}
+        foreach net {VDD VSS} {
+            foreach swire [[$block findNet $net] getSWires] {
+                foreach sbox [$swire getWires] {
+                    if {[$sbox isVia]} {
+                        set via [$sbox getBlockVia]
+                        if {$via eq "NULL"} {
+                            set via [$sbox getTechVia]
+                        }
+                        lassign [$sbox getViaXY] via_x via_y
+                        foreach box [$via getBoxes] {
+                            if {[[$box getTechLayer] getName] eq "V9"} {
+                                dict lappend cuts $net [list \
+                                    [ord::dbu_to_microns [expr {$via_x + ([$box xMin] + [$box xMax]) / 2}]] \
+                                    [ord::dbu_to_microns [expr {$via_y + ([$box yMin] + [$box yMax]) / 2}]]]
+                            }
+                        }
+                    } elseif {[[$sbox getTechLayer] getName] eq "Pad"} {
+                        dict lappend pad_straps $net [list \
+                            [ord::dbu_to_microns [$sbox xMin]] [ord::dbu_to_microns [$sbox yMin]] \
+                            [ord::dbu_to_microns [$sbox xMax]] [ord::dbu_to_microns [$sbox yMax]]]
+                    }
+                }
+            }
+        }
+
+        # Each strap of the chip's grid that crosses an M9 strap of its net
+        # must land on it: a crossing is a Pad strap centre, at the notes'
+        # offset, within the M9 strap's length.
+        set errors {}
+        set landings 0
+        set crossings 0
+        foreach strap $straps {
+            lassign $strap net x0 y0 x1 y1
+            set expected 0
+            set landed 0
+            set first [dict get {VSS 10.0 VDD 20.0} $net]
+            for {set y [expr {$origin_y + $first}]} {$y < $origin_y + $height} {set y [expr {$y + $pitch}]} {
+                if {$y - $strap_width / 2 < $y0 || $y + $strap_width / 2 > $y1} {
+                    continue
+                }
+                incr expected
+                set pad_over 0
+                foreach pad [dict get $pad_straps $net] {
+                    lassign $pad p0 q0 p1 q1
+                    if {$p0 <= $x0 + 1e-3 && $p1 >= $x1 - 1e-3 && abs(($q0 + $q1) / 2.0 - $y) < 1e-3} {
+                        set pad_over 1
+                    }
+                }
+                set count 0
+                foreach cut [dict get $cuts $net] {
+                    lassign $cut cx cy
+                    if {$cx > $x0 && $cx < $x1 && abs($cy - $y) < $strap_width / 2} {
+                        incr count
+                    }
+                }
+                if {!$pad_over} {
+                    lappend errors "$net strap at x [format %.3f [expr {$x0 - $origin_x}]]: no Pad strap over it at y [format %.3f [expr {$y - $origin_y}]]"
+                } elseif {!$count} {
+                    lappend errors "$net strap at x [format %.3f [expr {$x0 - $origin_x}]]: no V9 landing at y [format %.3f [expr {$y - $origin_y}]]"
+                } else {
+                    incr landed
+                }
+            }
+            if {!$expected} {
+                lappend errors "$net strap at x [format %.3f [expr {$x0 - $origin_x}]] is crossed by no strap of the grid"
+            }
+            incr crossings $expected
+            incr landings $landed
+        }
+        set cut_count [expr {[llength [dict get $cuts VDD]] + [llength [dict get $cuts VSS]]}]
+        puts "readback: grid of [llength [dict get $pad_straps VDD]] VDD and [llength [dict get $pad_straps VSS]] VSS Pad straps, $landings of $crossings crossings landed on the block's 50 M9 straps by $cut_count V9 cuts"
+        if {[llength $errors]} {
+            error "readback: the chip's top grid cannot feed the block from $lef_file: [llength $errors] crossings without a landing, [lrange $errors 0 3]"
+        }
     }
 }
