@@ -105,3 +105,21 @@ F4    The delivered constraints source a file of the      medium    Each mode's 
       reference arrivals, so the chip cannot read them              and read back once.                                 any ``source``)
       alone.
 ====  ==================================================  ========  ==================================================  ==================================
+
+5 Review of release 1.0
+=======================
+
+Release 1.0's ``make signoff`` was repeated from a clean checkout, and its
+views were read against the integration notes. The finding is listed below.
+
+====  ==================================================  ========  ==================================================  ==================================
+#     Failing case                                        Severity  Fix                                                 Covered by
+====  ==================================================  ========  ==================================================  ==================================
+F5    The abstract obstructs M9 and the Pad layer over    high      The abstract obstructs only the layers where the    ``make views`` of run 06 (the grid
+      the whole L, although the block's only Pad shape              block has a shape besides its supply pins and the   read-back: 180 of 180 crossings
+      is the notch's own obstruction and its M9 shapes              notch. M1 to M8 and the implants keep the L, M9     landed); release 1.0's LEF stops
+      are its supply pins. A chip tool that honours the             keeps one strap end, V9 and Pad are free. The       pdngen with PDN-0006
+      obstruction cannot build the top grid that the                views' read-back builds the grid over the block
+      integration notes require, on which the sign-off              from its LEF and fails unless every crossing
+      IR figure rests.                                              lands.
+====  ==================================================  ========  ==================================================  ==================================

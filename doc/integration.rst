@@ -9,7 +9,8 @@ Delaware-CLIC integration notes
 instances, one per carrier. This document gives what the chip must provide
 to each instance and what it may assume. Every measured figure comes from
 the routed database of the release run, run 05 (RTL frozen at 71c8a0f),
-where it names run 05. Figures that name run 04 come from run 04's routed
+where it names run 05. Release 1.0.1 (run 06) rebuilt the same database and
+corrected only the abstract (sections 2 and 4), so its figures are run 05's. Figures that name run 04 come from run 04's routed
 database before its ECO stage (flow at commit 11b5be0); the pin, supply and
 scan tables that flow/views_tables.tcl writes are identical in both runs.
 Figures that rest on the SRAMs' typical-only and abstract views are marked
@@ -33,10 +34,12 @@ View                                    Contents                                
 ======================================  ===============================================  ==================
 
 The LEF and Liberty are read back by a small top that instantiates ``clic``
-and is timed at both corners. The netlist is read back with the SPEF and
-the functional SDC, and the supply netlist with the shift SDC. The GDS is
-compared with the LEF's outline and notch. ``make views`` fails when any view
-cannot be read or any of these comparisons fails.
+and is timed at both corners. A second small top places the block from the
+LEF alone and builds the chip's top grid over it with pdngen, as section 4.1
+requires it, and counts the V9 landings on every M9 strap. The netlist is read
+back with the SPEF and the functional SDC, and the supply netlist with the
+shift SDC. The GDS is compared with the LEF's outline and notch. ``make
+views`` fails when any view cannot be read or any of these comparisons fails.
 
 2 Outline and notch
 ===================
@@ -55,9 +58,10 @@ Area of the L                   29,688 um2
 ==============================  =====================
 
 The LEF gives the bounding box as its ``SIZE`` and expresses the L by its
-obstructions. Every layer that the block uses, from the implants to the Pad layer,
-carries two rectangles, the lower leg and the upper arm, so the notch is
-free on every layer. An ``OVERLAP`` obstruction cannot be used because the
+obstructions. The implant layers and M1 to M8, which the block's cells, wires
+and lower straps occupy, carry two rectangles each, the lower leg and the
+upper arm, so the notch is free on every layer. Section 4 gives the layers
+above M8. An ``OVERLAP`` obstruction cannot be used because the
 kit's technology LEF defines no overlap layer. OpenROAD writes the abstract
 with one rectangle over the whole bounding box on each layer, and the views
 flow cuts the notch out of it. OpenROAD reads the result as a block of the
@@ -144,18 +148,27 @@ VSS     M9     25      1.600        0.016             207.376
 ======  =====  ======  ===========  ================  ===============
 
 The straps of each net stand 8.64 um apart. The chip must connect every strap
-of both nets. Rails run on M1 and M2 and straps on M8 and M9, so M1 to M9 are
-obstructed over the L and the chip cannot route across the block.
+of both nets. Rails run on M1 and M2 and straps on M8 and M9, so M1 to M8 are
+obstructed over the L and the chip cannot route across the block below M9.
+On M9 the block has nothing but its straps, which are its supply pins, and
+the end of the VSS strap at x = 60.496 um, which reaches 0.031 um above its
+pin at the top edge and is the layer's one obstruction. V9 and the Pad layer
+carry no shape of the block and no obstruction. Release 1.0's LEF obstructed
+M9 and the Pad layer over the whole L, which kept the chip's grid of section
+4.1 off the block.
 
 4.1 Grid feed and IR share
 --------------------------
 
 The block is fed from above. The chip's top grid must cross the block with
-horizontal VDD and VSS straps every 40 um, the VSS straps at 10 um plus a
-multiple of 40 um and the VDD straps at 20 um plus a multiple of 40 um above
-the block's bottom edge. Each strap lands by a V9 array on every M9 strap of
-its own net that it crosses, and 0.7 V must be held at those crossings at the
-IR corner. The IR analysis of the block is fed exactly there. Fed only where
+horizontal VDD and VSS straps on the Pad layer every 40 um, the VSS straps at
+10 um plus a multiple of 40 um and the VDD straps at 20 um plus a multiple of
+40 um above the block's bottom edge. Each strap lands by a V9 array on every
+M9 strap of its own net that it crosses, and 0.7 V must be held at those
+crossings at the IR corner. The views' read-back builds exactly this grid,
+with 2 um straps, over the block read from its LEF, and finds all 180
+crossings landed: four on each of the 30 straps that run to the top edge and
+three on each of the 20 under the notch. The IR analysis of the block is fed exactly there. Fed only where
 the straps meet the top and bottom edges, the block would carry its current
 up to 80 um along M9 and would exceed the 2% limit at any legal M9 width
 (specification, section 8.5).

@@ -11,8 +11,9 @@ clock gates, 5% OCV and 30 ps of uncertainty, on ideal clocks before the clock
 tree for runs 01 and 02, and with the built trees and extracted parasitics
 for runs 03 to 05, whose hold column is the worst at FF and whose DRC column
 counts the router's markers and the kit deck's judged markers. Run 04's figures
-are from before its ECO stage. Run 05 is the release run, built by ``make
-signoff`` from a clean checkout.
+are from before its ECO stage. Runs 05 and 06 are the release runs of
+releases 1.0 and 1.0.1, built by ``make signoff`` from a clean checkout. Run
+07 is a trial of the ECO 1 stage, stopped in its router.
 
 ====  ===========================  ===================  ========  ========  ======  ========  =====  ============  ========
 Run   Commit                       Stage reached        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)    Record
@@ -22,9 +23,13 @@ Run   Commit                       Stage reached        WNS (ps)  TNS (ps)  Hold
 03    0feb16a (flow) on 71c8a0f    GDS, whole sign-off  +11.5     0         -17.3   0         0/60   34,533 die    03_clock_tree_and_route.rst
 04    11b5be0 (flow) on 71c8a0f    GDS, whole sign-off  -10.0     -68.9     -3.9    0         0/0    34,533 die    04_closure.rst
 05    76423ee (flow) on 71c8a0f    Release, sign-off    +5.7      0         +11.0   0         0/0    34,533 die    05_release.rst
+06    197415c on 71c8a0f           Release, sign-off    +5.7      0         +11.0   0         0/0    34,533 die    06_release_1_0_1.rst
+07    eco/eco1.tcl on run 06       ECO trial, stopped   n/a       n/a       n/a     n/a       232    34,533 die    07_eco1_trial.rst
 ====  ===========================  ===================  ========  ========  ======  ========  =====  ============  ========
 
 The area is the die's bounding box, 214.60 um by 160.92 um, of which the L
 holds 29,688 um2. The layout pictures are placed.png, routed.png and
 routed_metal.png (placed.png from run 05's placement, the others from run 05's
-final database) in this folder. signoff.csv holds run 05's recorded figures.
+final database, which run 06 rebuilt the same) in this folder. signoff.csv
+holds run 05's recorded figures, which run 06 matched. Run 07's DRC column
+counts the markers at 60% of its router's first pass.

@@ -6,14 +6,28 @@ and the neighbor cell's downlink point on every tone by max-log ML,
 re-estimates the interferer channel of each 2-PRB bundle by least squares, and
 after one to three passes outputs the tones with the interference removed. It
 is one flat ASAP7 macro, `clic`, at 1.0625 GHz (941 ps) with six SRAMs, and
-processes one 273-PRB, 30 kHz carrier. The block is signed off: run 05,
-`make signoff` from a clean checkout with an empty build folder, gave SIGNOFF
-PASS with every project check passing, and `signoff run --release` passed on
-the same build (runs/05_release.rst). signoff/pending is empty.
+processes one 273-PRB, 30 kHz carrier. The block is signed off: run 06,
+`make signoff` of release 1.0.1 from a clean checkout with an empty build
+folder, gave SIGNOFF PASS with every project check passing
+(runs/06_release_1_0_1.rst). signoff/pending is empty.
+
+## Releases
+
+Each release is listed below with the commit whose build gave its figures.
+
+| Release | Commit | Run | Verdict | Change |
+|---|---|---|---|---|
+| 1.0 | 76423ee (stages 1 to 14 built at 2f3e28e, records up to 8088a5a) | run 05 | SIGNOFF PASS, also with `--release` | First release |
+| 1.0.1 | 197415c | run 06 | SIGNOFF PASS, every project check passed | The abstract leaves V9 and the Pad layer free for the chip's top grid, and the views' read-back builds that grid; the routed database is release 1.0's |
+
+Release 1.1 (ECO 1, a configuration error on a `PASSES` write of 0) is in
+preparation: its patch, patched bench and sign-off configuration are in
+eco/ and signoff/clic_eco1.toml, and its ECO stage has not yet run on the
+released database (runs/07_eco1_trial.rst).
 
 ![Routed layout, run 05](runs/routed_metal.png)
 
-The picture shows run 05's GDS on M2 to M7: the window SRAMs hang from the
+The picture shows run 05's GDS on M2 to M7, which run 06 rebuilt the same: the window SRAMs hang from the
 top edge beside the empty notch, the estimates SRAM stands near the left edge
 and the decisions SRAM at the right edge of the lower leg. Wires cross the
 SRAMs on M5 to M7. runs/routed.png shows the same layout with the flip-flops
@@ -79,8 +93,12 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 `.ci/run` installs what is missing and calls `make ci`.
 
 `make views` writes the hand-off views of the routed block and reads each one
-back. The LEF's obstructions cover the L on every layer and leave the notch
-free. The Liberty models are written at SS and FF in the functional mode, each
+back. The LEF's obstructions cover the L on the implant layers and M1 to M8
+and leave the notch free. M9 carries the supply straps as pins and one short
+strap end as its only obstruction, and V9 and the Pad layer are free, so that
+the chip's top grid can cross the block. A small top built from the LEF
+alone lays that grid over the block with pdngen and fails unless every one of
+its 180 crossings with the 50 M9 straps lands through V9. The Liberty models are written at SS and FF in the functional mode, each
 in an OpenROAD session of its own, from the extracted parasitics. The SDC of
 each mode is written with every value resolved and sources no file. The
 extraction rules hold one model, so one SPEF serves both corners. The SRAMs
@@ -106,10 +124,16 @@ test, named in its commit.
 ## Open items
 
 None of the specification's targets is open: signoff/pending is empty after
-run 05. What the sign-off leaves out or estimates is stated in its notes and
+run 06. What the sign-off leaves out or estimates is stated in its notes and
 in runs/05_release.rst: figures through the SRAMs rest on their typical-only
 views, the SRAMs are black boxes in DRC and LVS, the kit has no antenna rules
 and no LVS deck, and the DRC deck ran on 75 of the die's 374 windows. Setup at
-SS holds by 5.7 ps. A clean `make signoff` takes about four hours on this
-machine, most of it in global routing, detailed routing and the ECO stage,
-whose router routes the whole block again (51 minutes on 12 threads).
+SS holds by 5.7 ps.
+
+Run 06's stages took 3 h 48 min on this 15-core machine (runs/06_release_1_0_1.rst,
+section 4): synthesis 116 s, placement stages 10 minutes, clock trees 548 s,
+global route 2,001 s, detailed route 5,302 s, the ECO stage 4,308 s (its
+router routes the whole block again), finishing and views 14 minutes, and the
+sign-off run with the project scripts about 33 minutes. Run 06's first
+`make signoff` was ended in its ECO stage when the machine ran out of memory
+beside another job, and the second start on the same build finished it.
