@@ -162,6 +162,7 @@ lists them with their defaults.
 Addr   Name               Access  Default  Function
 =====  =================  ======  =======  =============================================
 0x00   ``PASSES``         RW      2        Passes per window, bits 1:0; a write of 0 sets 1
+                                           and, from release 1.1, the configuration flag
 0x01   ``BLEND``          RW      0        Blend shift ``b``, bits 2:0
 0x02   ``ENABLE``         RW      1        Bit 0: accept new windows
 0x03   ``PRB``            RW      273      PRBs per symbol, bits 8:0
@@ -176,8 +177,10 @@ Addr   Name               Access  Default  Function
 
 A write of ``PRB`` whose 16-bit value lies outside 1 to 273, or a write to a
 read-only or unused address, changes nothing and sets the configuration error
-flag. A write of ``PASSES`` whose bits 1:0 are 0 sets 1. ``COMMIT`` and unused
-addresses read 0. The marker flag sets when a counter snapshot carries a
+flag. A write of ``PASSES`` whose bits 1:0 are 0 sets 1. From release 1.1 (ECO
+1) such a write also sets the configuration error flag, so that the software
+learns that the block altered the value. Release 1.0 sets 1 without a flag.
+``COMMIT`` and unused addresses read 0. The marker flag sets when a counter snapshot carries a
 marker error counted since the previous snapshot.
 
 5 Configuration and status crossing

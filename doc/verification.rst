@@ -89,3 +89,36 @@ noiseless detection and least-squares re-estimation on random channels, the
 largest correlation of a consistently detected tone (67,608) and the first
 clamping tone of the saturation bundle (the 16th), and the window and bundle
 counts of 273-PRB and 13-PRB symbols.
+
+5 ECO 1 bench
+=============
+
+ECO 1 (release 1.1) makes a ``PASSES`` write whose bits 1:0 are 0 also set the
+configuration error flag. Its RTL, model, cases and bench changes are the
+patch in eco/, which ``make eco1-src`` applies to a copy in build/eco1/src,
+and CI runs the model tests and the bench of that copy with ``signoff run
+signoff/clic_eco1.toml --only lock,design,bench``. The sign-off allows twelve
+bench runs, so the directed checks of the rule run inside ``passes``, after
+its case, and no run is added. They cover the cases listed below.
+
+====================================================  ============================================
+Case                                                  Expected
+====================================================  ============================================
+``PASSES`` writes of 0 and 0xFFFC                     Reads back 1, flag set
+``PASSES`` writes of 1, 2, 3 and 0xFFFE               Reads back bits 1:0, flag clear
+``STATUS`` write of 0x0003, then of 0x0004            Flag stays set, then clears and stays clear
+``PRB`` write of 0 before, of 274 after               Flag set, ``PRB`` keeps 100, ``PASSES`` is 1
+``PRB`` write of 50 beside a ``PASSES`` write of 0    Flag set by the ``PASSES`` write alone
+====================================================  ============================================
+
+The ``passes`` case itself writes ``PASSES`` 0 and commits, so its windows at
+one pass are compared with the model, and the ``ring`` and ``passes`` cases
+now expect the flag in their ``STATUS`` reads. On the release RTL the
+``passes`` run fails on the case's first such read and on four of the
+directed checks (``STATUS 0000 after a PASSES write of 0000: bit 2 should be
+1``), and ``ring`` fails on its case; on the patched RTL all twelve runs
+pass. The patched model's unit test covers the same values. Not reached: a
+``PASSES`` write of 0 in a frame cut short, around a ring or core reset, or
+under the ring's stall profile. Coverage, mutants and gate-level runs of the
+patched design are run only by the ECO's whole sign-off, which has not run
+yet.

@@ -75,12 +75,15 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its gate and floorplan check, and `signoff run --early` on the placed database |
+| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, ECO 1's patched bench, the flow through global placement with its gate and floorplan check, and `signoff run --early` on the placed database |
 | `make place` | Synthesis through detailed placement with the timing report and picture |
 | `make route` | Clock trees with the port registers tuned, repair at SS, TT and FF, global and detailed routing, the scripted reroute of the router's last markers, the ECO stage (port skew by threshold-voltage swaps of clock buffers, slew, setup and hold repair in both modes on extracted parasitics, the whole block rerouted from its guides), and the extracted timing report with the routed picture |
 | `make gds` | The GDS, streamed by KLayout with the platform's layer map; the SRAMs stay empty cells |
 | `make views` | The hand-off views in build/clic/views (GDS, abstract LEF, SS and FF Liberty, netlist with and without supplies, SPEF, standalone SDC of both modes), each read back once by OpenROAD or KLayout |
 | `make signoff` | Rebuilds what is missing up to the GDS, builds the views, runs `signoff run signoff/clic.toml` (both modes, every corner) and the project's own checks below on the final database and netlists, and counts their verdicts; `make signoff SIGNOFF_ARGS=--record CI_JOBS=14` writes the run's figures to runs/signoff.csv after a change that moves them |
+| `make eco1-bench` | ECO 1's patch applied to a copy in build/eco1/src, its model tests, and `signoff run signoff/clic_eco1.toml --only lock,design,bench` on the patched bench (part of `make ci`) |
+| `make eco1` | ECO 1's stage: the patched RTL synthesized by the release's script, the changed register's cone (eco/eco1_cones.py) taken into release 1.0's final database, placed with every released cell locked, and its nets routed (eco/eco1.tcl) |
+| `make eco1-signoff` | Finishing, GDS, extraction and views of the ECO's database in build/eco1, then `signoff run signoff/clic_eco1.toml` and the project's checks on it |
 | `make check-floorplan` | Holds the detailed placement to the floorplan and scan targets |
 | `python3 model/gen_cases.py` | Regenerates tests/cases from the reference model |
 | `scripts/reset_sim.sh` | Four-state Icarus simulation: no control output unknown after reset (`--netlist` for the synthesized netlist) |
