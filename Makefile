@@ -379,7 +379,7 @@ $(ECO1_SYNTH): $(ECO1)/design.json $(OUT)/lib/.done flow/synth.tcl flow/settings
 	mkdir -p $(ECO1)/synth/build/clic/reports
 	ln -s $(CURDIR)/flow $(ECO1)/synth/flow
 	ln -s $(CURDIR)/$(OUT)/lib $(ECO1)/synth/build/clic/lib
-	$(call run,eco1_synth,cd $(ECO1)/synth && RTL="$$(LC_ALL=C; printf '%s ' $(CURDIR)/$(ECO1_SRC)/rtl/*.v)" yosys -c flow/synth.tcl)
+	$(call run,eco1_synth,(cd $(ECO1)/synth && RTL="$$(LC_ALL=C; printf '%s ' $(CURDIR)/$(ECO1_SRC)/rtl/*.v)" yosys -c flow/synth.tcl))
 
 $(ECO1)/edit.tcl: $(ECO1_SYNTH) $(OUT)/synth.v eco/eco1_cones.py
 	python3 eco/eco1_cones.py $(OUT)/synth.v $(ECO1_SYNTH) $(OUT)/lib/*_SS_*.lib \
