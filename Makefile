@@ -386,7 +386,7 @@ $(ECO1)/edit.tcl: $(ECO1_SYNTH) $(OUT)/synth.v eco/eco1_cones.py
 		$(PLATFORM)/lib/NLDM/fakeram*.lib --registers $(ECO1_REGISTERS) \
 		--tcl $@ --report $(ECO1)/cones.rpt
 
-$(ECO1_OUT)/15_eco.odb: $(ECO1)/edit.tcl $(OUT)/final.odb $(OUT)/reports/route_timing.rpt eco/eco1.tcl \
+$(ECO1_OUT)/15_eco.odb: $(ECO1)/edit.tcl $(OUT)/final.odb $(OUT)/reports/route_timing.rpt eco/eco1.tcl eco/eco1_route.py \
 		$(ROUTE_SETTINGS) $(SDC_FILES)
 	@mkdir -p $(ECO1_OUT)
 	$(call run,eco1,ECO_EDIT=$(ECO1)/edit.tcl ECO_OUTPUT=$@ ECO_SPEF=$(OUT)/final.spef $(OPENROAD) eco/eco1.tcl)

@@ -4,42 +4,25 @@
 # ==============================================================================
 
 # Run as: ECO_EDIT=EDIT.tcl ECO_SPEF=SPEF ECO_OUTPUT=DB openroad -exit eco/eco1.tcl, from the
-# project's root. The edit comes from eco/eco1_cones.py.
+# project's root. The edit comes from eco/eco1_cones.py; the router runs in
+# sessions of eco/eco1_route.py.
 
 source flow/corners.tcl
-
-# ---------------------------------------------------------------- routing session
-
-# The router runs in a session of its own, which the main session starts once
-# for each attempt. It reads the edited database, destroys the wires of the
-# nets that ECO_ROUTE_NETS lists and routes every net that has no wire.
-if {[info exists ::env(ECO_ROUTE_DB)]} {
-    read_db $::env(ECO_ROUTE_DB)
-    set block [ord::get_db_block]
-    foreach name $::env(ECO_ROUTE_NETS) {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "no net $name"
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    detailed_route \
-        -output_drc $::env(ECO_ROUTE_DRC) \
-        -droute_end_iter $droute_end_iter \
-        -verbose 1
-    if {![design_is_routed]} {
-        error "unrouted nets remain"
-    }
-    write_db $::env(ECO_ROUTE_OUTPUT)
-    exit
-}
 
 set eco_input   final.odb
 set eco_output  $::env(ECO_OUTPUT)
 set eco_reports [file dirname $eco_output]/../reports
 set fill_window 4.0
+# A held net with a shape this near a router marker is rerouted in the next
+# attempt (um): a few M2 and M3 tracks.
+set route_marker_margin 0.2
+# The router sees the rerouted nets' guides and pins and this much around
+# them (um), ten times the cell row height.
+set route_region_margin 10.0
+# Each attempt's router stops after this many passes. On ECO 1 its markers
+# fell from 160 to 1 in six passes, and the one left lay against a held wire,
+# which only the next attempt frees; later passes took up to a minute each.
+set eco_route_end_iter 16
 set eco_hold_margin $hold_margin
 set hold_buffer BUFx2_ASAP7_75t_R
 set hold_buffer_delay 10.0
@@ -439,26 +422,58 @@ if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)]} {
 
 # ---------------------------------------------------------------- routing
 
-# An ECO router on a routed block can stop with DRT-1231 on a pin of a net
-# that the ECO did not touch. That net's wires are then destroyed as well and
-# the router starts again, up to four times.
+# The router runs in sessions of eco/eco1_route.py, which hold every routed
+# net as it is and route only the nets that this stage lists. The first
+# attempt routes the nets whose pins changed. A later attempt also reroutes
+# the held nets beside the last attempt's markers, or the net of a pin that
+# had no access point (DRT-1231), up to four attempts in all.
 set edited [file rootname $eco_output]_edited.odb
 write_db $edited
-set drc_report $eco_reports/eco1_drc.rpt
+set route_dir $eco_reports/eco1_route
+file delete -force $route_dir
+file mkdir $route_dir
+
 set extra_nets {}
 set attempts 0
-set routed 0
-while {!$routed && $attempts < 4} {
+set markers -1
+set attempt_log {}
+while {$attempts < 4} {
     incr attempts
-    file delete $drc_report
-    set log_file $eco_reports/eco1_route_$attempts.log
+    set free_file $route_dir/free_$attempts.txt
+    set handle [open $free_file w]
+    foreach name [lsort -unique $extra_nets] {
+        puts $handle $name
+    }
+    close $handle
+    set drc_report $route_dir/drc_$attempts.rpt
+    set next_file $route_dir/next_$attempts.txt
+    set freed_file $route_dir/freed_$attempts.txt
+    set log_file $route_dir/route_$attempts.log
+    file delete $eco_output $drc_report $next_file $freed_file
+    set started [clock seconds]
     set failed [catch {exec env ECO_ROUTE_DB=$edited ECO_ROUTE_OUTPUT=$eco_output \
-        ECO_ROUTE_DRC=$drc_report ECO_ROUTE_NETS=$extra_nets \
-        openroad -no_splash -no_init -threads $route_threads -exit [info script] > $log_file 2>@1}]
+        ECO_ROUTE_DRC=$drc_report ECO_ROUTE_FREE=$free_file \
+        ECO_ROUTE_FREED=$freed_file ECO_ROUTE_NEXT=$next_file \
+        ECO_ROUTE_MARGIN=$route_marker_margin ECO_ROUTE_END_ITER=$eco_route_end_iter \
+        ECO_ROUTE_THREADS=$route_threads ECO_ROUTE_REGION_MARGIN=$route_region_margin \
+        openroad -python -no_splash -threads $route_threads -exit eco/eco1_route.py > $log_file 2>@1}]
     set log [exec cat $log_file]
+    set seconds [expr {[clock seconds] - $started}]
     if {!$failed && [file exists $eco_output]} {
-        set routed 1
-        break
+        set markers [regexp -all -line {^violation type:} [exec cat $drc_report]]
+        set freed [split [string trim [exec cat $freed_file]] \n]
+        lappend attempt_log [format "attempt %d: %d nets routed, %d markers, %d s" \
+            $attempts [llength $freed] $markers $seconds]
+        puts [lindex $attempt_log end]
+        if {!$markers} {
+            break
+        }
+        set next [split [string trim [exec cat $next_file]] \n]
+        if {![llength $next]} {
+            break
+        }
+        lappend extra_nets {*}$next
+        continue
     }
     set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
     if {![llength $pins]} {
@@ -470,19 +485,14 @@ while {!$routed && $attempts < 4} {
             error "DRT-1231 on $pin, which has no net"
         }
         lappend extra_nets [[$iterm getNet] getName]
-        puts "route attempt $attempts: DRT-1231 on $pin, net [[$iterm getNet] getName] rerouted too"
     }
+    lappend attempt_log [format "attempt %d: DRT-1231 on %d pins, %d s" $attempts [expr {[llength $pins] / 2}] $seconds]
+    puts [lindex $attempt_log end]
 }
-if {!$routed} {
+if {$markers < 0 || ![file exists $eco_output]} {
     error "ECO router failed in $attempts attempts"
 }
-if {![file exists $drc_report]} {
-    error "the router wrote no marker report"
-}
-set markers [regexp -all -line {^violation type:} [exec cat $drc_report]]
-foreach name $extra_nets {
-    dict set dirty $name 1
-}
+set rerouted [lsort $freed]
 
 # ---------------------------------------------------------------- report
 
@@ -498,11 +508,15 @@ foreach cell $removed {
 puts $report [format "%-28s %d" "released cells moved" $moved]
 puts $report [format "%-28s %d" "fill cells removed" [llength $fill_removed]]
 puts $report [format "%-28s %d" "fill cells added" $fill_added]
-puts $report [format "%-28s %d" "nets rerouted" [dict size $dirty]]
-foreach name [lsort [dict keys $dirty]] {
+puts $report [format "%-28s %d" "nets with changed pins" [dict size $dirty]]
+puts $report [format "%-28s %d" "nets rerouted" [llength $rerouted]]
+foreach name $rerouted {
     puts $report "  $name"
 }
 puts $report [format "%-28s %d" "router attempts" $attempts]
+foreach line $attempt_log {
+    puts $report "  $line"
+}
 puts $report [format "%-28s %d" "router markers" $markers]
 close $report
 puts [exec cat $eco_reports/eco1.rpt]
