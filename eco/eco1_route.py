@@ -16,6 +16,7 @@
 #                     rerouted nets, in um
 #   ECO_ROUTE_END_ITER the router's last iteration
 #   ECO_ROUTE_THREADS the thread count
+#   ECO_ROUTE_REGION_OUT file written with the region, in database units
 # and optionally
 #   ECO_ROUTE_CELLS and ECO_ROUTE_CELL_MARGIN: a file of the new cells' names,
 #   one a line, and a neighbourhood in um; nets with a wire on M1 to M3 within
@@ -32,6 +33,11 @@
 # into an untouched copy of the edited database, which is written. The held
 # nets with a shape within the margin of a marker, or named by one, are
 # written to ECO_ROUTE_NEXT for the next attempt.
+#
+# The router does not check corner-to-corner spacing against a special net's
+# shapes (run 08's first sign-off found 16 such faults between rerouted and
+# held nets, where the router had reported none), so eco/eco1.tcl checks
+# each attempt's result again with every net a regular one.
 
 import os
 import re
@@ -250,6 +256,8 @@ def main():
                     if not inside(sbox):
                         odb.dbSBox_destroy(sbox)
                         supply_removed += 1
+    with open(env("ECO_ROUTE_REGION_OUT"), "w") as handle:
+        handle.write(" ".join(str(value) for value in region) + "\n")
     print(f"ECO route: region {region[0] / dbu:.2f} {region[1] / dbu:.2f} {region[2] / dbu:.2f} "
           f"{region[3] / dbu:.2f} um; {removed} cells and {supply_removed} supply shapes outside it "
           f"left out of the router's copy, {len(access_points)} access points dropped", flush=True)
