@@ -96,14 +96,16 @@ reason = "scan chains are stitched by location after global placement"
 
 # ------------------------------------------------------------------ frozen
 
-# The old cone's seven gates that feed nothing but the flag are removed, and
-# the fill within 4 um of the new cells is taken out and placed again
-# (run 07 removed 359 fill cells and added 314).
+# The old cone's seven gates that feed nothing but the flag are removed. The
+# fill within 4 um of the new cells is also taken out and placed again (run
+# 08: 359 removed, 314 added), which the placement item does not count: run
+# 08's first sign-off failed with FILLER_* listed here, as an exception that
+# matched no change.
 [frozen]
 start  = "build/clic/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_117307_", "_117308_", "_117309_", "_117310_", "_117311_", "_117314_", "_117315_", "FILLER_*"]
-reason = "ECO 1 replaces the cone of u_ring.config_flag_reg: the old cone's dead gates and the fill around the new cells go"
+except = ["_117307_", "_117308_", "_117309_", "_117310_", "_117311_", "_117314_", "_117315_"]
+reason = "ECO 1 replaces the cone of u_ring.config_flag_reg, and the old cone's gates that fed nothing else go"
 
 # ------------------------------------------------------------------ ECO size
 # From the patch: the new cone has 57 cells behind 34 register outputs, and
