@@ -18,6 +18,10 @@ set fill_window 4.0
 # marker that named one.
 set route_marker_margin 0.0
 set route_attempts 6
+# A keep-out zone is a new check marker's box grown by the corner-to-corner
+# spacing of M2 to M4 (um). Freeing the held nets of such markers instead
+# (run 08's second make eco1) rerouted 14, 7, 5, 8 and 13 more nets in turn.
+set zone_margin 0.020
 # The router sees the rerouted nets' guides and pins and this much around
 # them (um), ten times the cell row height.
 set route_region_margin 10.0
@@ -427,9 +431,10 @@ if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)]} {
 # The router runs in sessions of eco/eco1_route.py, which hold every routed
 # net as it is and route only the nets that this stage lists. The first
 # attempt routes the nets whose pins changed. A later attempt also reroutes
-# the held nets beside the last attempt's markers, those named by a marker
-# of the rule check that the released database lacks, or the net of a pin
-# that had no access point (DRT-1231), up to six attempts in all.
+# the held nets that the last attempt's router markers name, or the net of a
+# pin that had no access point (DRT-1231), and keeps out of a zone around
+# each marker of the rule check that the released database lacks, up to six
+# attempts in all.
 set edited [file rootname $eco_output]_edited.odb
 write_db $edited
 set route_dir $eco_reports/eco1_route
@@ -469,11 +474,18 @@ proc check_markers {report} {
 }
 
 set extra_nets {}
+set zones {}
 set attempts 0
 set markers -1
 set attempt_log {}
 while {$attempts < $route_attempts} {
     incr attempts
+    set zones_file $route_dir/zones_$attempts.txt
+    set handle [open $zones_file w]
+    foreach zone $zones {
+        puts $handle $zone
+    }
+    close $handle
     set free_file $route_dir/free_$attempts.txt
     set handle [open $free_file w]
     foreach name [lsort -unique $extra_nets] {
@@ -492,7 +504,7 @@ while {$attempts < $route_attempts} {
         ECO_ROUTE_FREED=$freed_file ECO_ROUTE_NEXT=$next_file \
         ECO_ROUTE_MARGIN=$route_marker_margin ECO_ROUTE_END_ITER=$eco_route_end_iter \
         ECO_ROUTE_THREADS=$route_threads ECO_ROUTE_REGION_MARGIN=$route_region_margin \
-        ECO_ROUTE_REGION_OUT=$region_file \
+        ECO_ROUTE_REGION_OUT=$region_file ECO_ROUTE_ZONES=$zones_file \
         openroad -python -no_splash -threads $route_threads -exit eco/eco1_route.py > $log_file 2>@1}]
     set log [exec cat $log_file]
     set seconds [expr {[clock seconds] - $started}]
@@ -502,8 +514,7 @@ while {$attempts < $route_attempts} {
         set next [split [string trim [exec cat $next_file]] \n]
         # The result and the released database are checked over the same
         # region with every net regular; a marker of the result that the
-        # released database lacks is the ECO's, and its held nets are
-        # rerouted in the next attempt.
+        # released database lacks is the ECO's.
         set box [string trim [exec cat $region_file]]
         set new_markers {}
         foreach {database report} [list $build/$eco_input $route_dir/check_release_$attempts.rpt \
@@ -527,15 +538,16 @@ while {$attempts < $route_attempts} {
                 lappend single_markers $marker
             }
         }
+        # Each new marker gets a keep-out zone in the next attempt: its box
+        # grown by the corner spacing, on its layer. The nets rerouted stay
+        # the same; a held net is not freed for it.
         foreach marker $new_markers {
-            foreach name [lindex $marker 3] {
-                if {[lsearch -exact $freed $name] < 0} {
-                    set net [$block findNet $name]
-                    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-                        lappend next $name
-                    }
-                }
+            lassign $marker type layer marker_box
+            set grown {}
+            foreach value $marker_box sign {-1 -1 1 1} {
+                lappend grown [expr {round(($value + $sign * $zone_margin) * [$block getDbUnitsPerMicron])}]
             }
+            lappend zones "$layer $grown"
         }
         set markers [expr {$router_markers + [llength $new_markers]}]
         lappend attempt_log [format "attempt %d: %d nets routed, %d router markers, %d new markers between nets and %d on one net in the check, %d s" \
@@ -546,7 +558,7 @@ while {$attempts < $route_attempts} {
         }
         puts [join [lrange $attempt_log end-[llength [concat $new_markers $single_markers]] end] \n]
         set next [lsort -unique $next]
-        if {!$markers || ![llength $next]} {
+        if {!$markers || (![llength $next] && ![llength $new_markers])} {
             break
         }
         lappend extra_nets {*}$next

@@ -17,6 +17,8 @@
 #   ECO_ROUTE_END_ITER the router's last iteration
 #   ECO_ROUTE_THREADS the thread count
 #   ECO_ROUTE_REGION_OUT file written with the region, in database units
+#   ECO_ROUTE_ZONES   file of keep-out zones, "LAYER X1 Y1 X2 Y2" in database
+#                     units a line, which the router's copy gets as obstructions
 # and optionally
 #   ECO_ROUTE_CELLS and ECO_ROUTE_CELL_MARGIN: a file of the new cells' names,
 #   one a line, and a neighbourhood in um; nets with a wire on M1 to M3 within
@@ -34,10 +36,11 @@
 # nets with a shape within the margin of a marker, or named by one, are
 # written to ECO_ROUTE_NEXT for the next attempt.
 #
-# The router does not check corner-to-corner spacing against a special net's
-# shapes (run 08's first sign-off found 16 such faults between rerouted and
-# held nets, where the router had reported none), so eco/eco1.tcl checks
-# each attempt's result again with every net a regular one.
+# The router does not keep corner-to-corner spacing against a special net's
+# shapes, and not always between its own nets (run 08's first sign-off found
+# 16 such faults, where the router had reported none), so eco/eco1.tcl
+# checks each attempt's result again with every net a regular one and gives
+# the next attempt a keep-out zone around each fault that the check finds.
 
 import os
 import re
@@ -280,6 +283,15 @@ def main():
             else:
                 odb.dbSBox_create(swire, target, *origin, "NONE")
         net.setSpecial()
+    zones = 0
+    for line in read_names(env("ECO_ROUTE_ZONES")):
+        fields = line.split()
+        layer = db_tech.findLayer(fields[0]) if len(fields) == 5 else None
+        if layer is None:
+            fail(f"unparsed keep-out zone: {line}")
+        odb.dbObstruction_create(block, layer, *(int(value) for value in fields[1:]))
+        zones += 1
+    print(f"ECO route: {zones} keep-out zones", flush=True)
     print(f"ECO route: {len(freed)} nets to route, {len(held)} held as they are "
           f"({clock_kept} clock nets beside the new cells held), "
           f"{region_shapes} held shapes in the region, {time.time() - start:.0f} s", flush=True)
