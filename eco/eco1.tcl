@@ -526,10 +526,14 @@ while {$attempts < $route_attempts} {
         # A marker that names one net alone (end-of-line rules against the
         # net's own pin shapes, of which the released database has 15 in
         # this region and sign-off judges none) is listed but not counted.
+        # A marker that the router reported too frees the nets that it names
+        # (ECO_ROUTE_NEXT) and gets no zone: run 08's zone over a short at a
+        # new cell's pin left the router a short against the zone.
         set released [check_markers $route_dir/check_release_$attempts.rpt]
+        set routed [check_markers $drc_report]
         set single_markers {}
         foreach marker [check_markers $route_dir/check_$attempts.rpt] {
-            if {[lsearch -exact $released $marker] >= 0} {
+            if {[lsearch -exact $released $marker] >= 0 || [lsearch -exact $routed $marker] >= 0} {
                 continue
             }
             if {[llength [lindex $marker 3]] > 1} {
