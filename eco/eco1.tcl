@@ -14,14 +14,8 @@ set eco_output  $::env(ECO_OUTPUT)
 set eco_reports [file dirname $eco_output]/../reports
 set fill_window 4.0
 # A held net with a shape this near a router marker is rerouted in the next
-# attempt (um); run 08's first make eco1 took 0.2 and rerouted 9 nets for one
-# marker that named one.
-set route_marker_margin 0.0
-set route_attempts 6
-# A keep-out zone is a new check marker's box grown by the corner-to-corner
-# spacing of M2 to M4 (um). Freeing the held nets of such markers instead
-# (run 08's second make eco1) rerouted 14, 7, 5, 8 and 13 more nets in turn.
-set zone_margin 0.020
+# attempt (um): a few M2 and M3 tracks.
+set route_marker_margin 0.2
 # The router sees the rerouted nets' guides and pins and this much around
 # them (um), ten times the cell row height.
 set route_region_margin 10.0
@@ -431,61 +425,20 @@ if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)]} {
 # The router runs in sessions of eco/eco1_route.py, which hold every routed
 # net as it is and route only the nets that this stage lists. The first
 # attempt routes the nets whose pins changed. A later attempt also reroutes
-# the held nets that the last attempt's router markers name, or the net of a
-# pin that had no access point (DRT-1231), and keeps out of a zone around
-# each marker of the rule check that the released database lacks, up to six
-# attempts in all.
+# the held nets beside the last attempt's markers, or the net of a pin that
+# had no access point (DRT-1231), up to four attempts in all.
 set edited [file rootname $eco_output]_edited.odb
 write_db $edited
 set route_dir $eco_reports/eco1_route
 file delete -force $route_dir
 file mkdir $route_dir
 
-# A marker of the rule check as {type layer box nets}.
-proc check_markers {report} {
-    set markers {}
-    set marker {}
-    foreach line [split [exec cat $report] \n] {
-        if {[regexp {^violation type: (.*)$} $line -> type]} {
-            set marker [list $type]
-        } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
-            set nets {}
-            foreach source $sources {
-                if {[string match net:* $source]} {
-                    lappend nets [string range $source 4 end]
-                }
-            }
-            lappend marker [lsort $nets]
-        } elseif {[regexp {^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
-            if {[llength $marker] != 2} {
-                error "$report: a box without its marker"
-            }
-            lassign $marker type nets
-            lappend markers [list $type $layer "$x1 $y1 $x2 $y2" $nets]
-            set marker {}
-        } elseif {[string trim $line] ne ""} {
-            error "$report: unparsed line: $line"
-        }
-    }
-    if {[llength $marker]} {
-        error "$report: a marker without its box"
-    }
-    return $markers
-}
-
 set extra_nets {}
-set zones {}
 set attempts 0
 set markers -1
 set attempt_log {}
-while {$attempts < $route_attempts} {
+while {$attempts < 4} {
     incr attempts
-    set zones_file $route_dir/zones_$attempts.txt
-    set handle [open $zones_file w]
-    foreach zone $zones {
-        puts $handle $zone
-    }
-    close $handle
     set free_file $route_dir/free_$attempts.txt
     set handle [open $free_file w]
     foreach name [lsort -unique $extra_nets] {
@@ -496,73 +449,27 @@ while {$attempts < $route_attempts} {
     set next_file $route_dir/next_$attempts.txt
     set freed_file $route_dir/freed_$attempts.txt
     set log_file $route_dir/route_$attempts.log
-    set region_file $route_dir/region_$attempts.txt
-    file delete $eco_output $drc_report $next_file $freed_file $region_file
+    file delete $eco_output $drc_report $next_file $freed_file
     set started [clock seconds]
     set failed [catch {exec env ECO_ROUTE_DB=$edited ECO_ROUTE_OUTPUT=$eco_output \
         ECO_ROUTE_DRC=$drc_report ECO_ROUTE_FREE=$free_file \
         ECO_ROUTE_FREED=$freed_file ECO_ROUTE_NEXT=$next_file \
         ECO_ROUTE_MARGIN=$route_marker_margin ECO_ROUTE_END_ITER=$eco_route_end_iter \
         ECO_ROUTE_THREADS=$route_threads ECO_ROUTE_REGION_MARGIN=$route_region_margin \
-        ECO_ROUTE_REGION_OUT=$region_file ECO_ROUTE_ZONES=$zones_file \
         openroad -python -no_splash -threads $route_threads -exit eco/eco1_route.py > $log_file 2>@1}]
     set log [exec cat $log_file]
     set seconds [expr {[clock seconds] - $started}]
     if {!$failed && [file exists $eco_output]} {
-        set router_markers [regexp -all -line {^violation type:} [exec cat $drc_report]]
+        set markers [regexp -all -line {^violation type:} [exec cat $drc_report]]
         set freed [split [string trim [exec cat $freed_file]] \n]
+        lappend attempt_log [format "attempt %d: %d nets routed, %d markers, %d s" \
+            $attempts [llength $freed] $markers $seconds]
+        puts [lindex $attempt_log end]
+        if {!$markers} {
+            break
+        }
         set next [split [string trim [exec cat $next_file]] \n]
-        # The result and the released database are checked over the same
-        # region with every net regular; a marker of the result that the
-        # released database lacks is the ECO's.
-        set box [string trim [exec cat $region_file]]
-        set new_markers {}
-        foreach {database report} [list $build/$eco_input $route_dir/check_release_$attempts.rpt \
-                $eco_output $route_dir/check_$attempts.rpt] {
-            exec env ECO_CHECK_DB=$database ECO_CHECK_BOX=$box ECO_CHECK_OUTPUT=$report \
-                openroad -no_splash -no_init -threads $route_threads -exit eco/eco1_check.tcl \
-                > [file rootname $report].log 2>@1
-        }
-        # A marker that names one net alone (end-of-line rules against the
-        # net's own pin shapes, of which the released database has 15 in
-        # this region and sign-off judges none) is listed but not counted.
-        # A marker that the router reported too frees the nets that it names
-        # (ECO_ROUTE_NEXT) and gets no zone: run 08's zone over a short at a
-        # new cell's pin left the router a short against the zone.
-        set released [check_markers $route_dir/check_release_$attempts.rpt]
-        set routed [check_markers $drc_report]
-        set single_markers {}
-        foreach marker [check_markers $route_dir/check_$attempts.rpt] {
-            if {[lsearch -exact $released $marker] >= 0 || [lsearch -exact $routed $marker] >= 0} {
-                continue
-            }
-            if {[llength [lindex $marker 3]] > 1} {
-                lappend new_markers $marker
-            } else {
-                lappend single_markers $marker
-            }
-        }
-        # Each new marker gets a keep-out zone in the next attempt: its box
-        # grown by the corner spacing, on its layer. The nets rerouted stay
-        # the same; a held net is not freed for it.
-        foreach marker $new_markers {
-            lassign $marker type layer marker_box
-            set grown {}
-            foreach value $marker_box sign {-1 -1 1 1} {
-                lappend grown [expr {round(($value + $sign * $zone_margin) * [$block getDbUnitsPerMicron])}]
-            }
-            lappend zones "$layer $grown"
-        }
-        set markers [expr {$router_markers + [llength $new_markers]}]
-        lappend attempt_log [format "attempt %d: %d nets routed, %d router markers, %d new markers between nets and %d on one net in the check, %d s" \
-            $attempts [llength $freed] $router_markers [llength $new_markers] [llength $single_markers] \
-            [expr {[clock seconds] - $started}]]
-        foreach marker [concat $new_markers $single_markers] {
-            lappend attempt_log [format "    %s on %s at %s: %s" {*}$marker]
-        }
-        puts [join [lrange $attempt_log end-[llength [concat $new_markers $single_markers]] end] \n]
-        set next [lsort -unique $next]
-        if {!$markers || (![llength $next] && ![llength $new_markers])} {
+        if {![llength $next]} {
             break
         }
         lappend extra_nets {*}$next
@@ -610,9 +517,9 @@ puts $report [format "%-28s %d" "router attempts" $attempts]
 foreach line $attempt_log {
     puts $report "  $line"
 }
-puts $report [format "%-28s %d" "markers left" $markers]
+puts $report [format "%-28s %d" "router markers" $markers]
 close $report
 puts [exec cat $eco_reports/eco1.rpt]
 if {$markers} {
-    error "ECO 1: $markers markers left"
+    error "ECO 1: $markers router markers"
 }

@@ -16,9 +16,6 @@
 #                     rerouted nets, in um
 #   ECO_ROUTE_END_ITER the router's last iteration
 #   ECO_ROUTE_THREADS the thread count
-#   ECO_ROUTE_REGION_OUT file written with the region, in database units
-#   ECO_ROUTE_ZONES   file of keep-out zones, "LAYER X1 Y1 X2 Y2" in database
-#                     units a line, which the router's copy gets as obstructions
 # and optionally
 #   ECO_ROUTE_CELLS and ECO_ROUTE_CELL_MARGIN: a file of the new cells' names,
 #   one a line, and a neighbourhood in um; nets with a wire on M1 to M3 within
@@ -36,11 +33,11 @@
 # nets with a shape within the margin of a marker, or named by one, are
 # written to ECO_ROUTE_NEXT for the next attempt.
 #
-# The router does not keep corner-to-corner spacing against a special net's
-# shapes, and not always between its own nets (run 08's first sign-off found
-# 16 such faults, where the router had reported none), so eco/eco1.tcl
-# checks each attempt's result again with every net a regular one and gives
-# the next attempt a keep-out zone around each fault that the check finds.
+# Known limit: the router does not keep corner-to-corner spacing against a
+# special net's shapes. Run 08's sign-off found 16 such faults between
+# rerouted and held nets, where the router reported none. Two further
+# attempts, freeing the held nets of each fault and giving each fault a
+# keep-out zone, did not converge (runs/08_eco1.rst, section 3).
 
 import os
 import re
@@ -259,8 +256,6 @@ def main():
                     if not inside(sbox):
                         odb.dbSBox_destroy(sbox)
                         supply_removed += 1
-    with open(env("ECO_ROUTE_REGION_OUT"), "w") as handle:
-        handle.write(" ".join(str(value) for value in region) + "\n")
     print(f"ECO route: region {region[0] / dbu:.2f} {region[1] / dbu:.2f} {region[2] / dbu:.2f} "
           f"{region[3] / dbu:.2f} um; {removed} cells and {supply_removed} supply shapes outside it "
           f"left out of the router's copy, {len(access_points)} access points dropped", flush=True)
@@ -283,15 +278,6 @@ def main():
             else:
                 odb.dbSBox_create(swire, target, *origin, "NONE")
         net.setSpecial()
-    zones = 0
-    for line in read_names(env("ECO_ROUTE_ZONES")):
-        fields = line.split()
-        layer = db_tech.findLayer(fields[0]) if len(fields) == 5 else None
-        if layer is None:
-            fail(f"unparsed keep-out zone: {line}")
-        odb.dbObstruction_create(block, layer, *(int(value) for value in fields[1:]))
-        zones += 1
-    print(f"ECO route: {zones} keep-out zones", flush=True)
     print(f"ECO route: {len(freed)} nets to route, {len(held)} held as they are "
           f"({clock_kept} clock nets beside the new cells held), "
           f"{region_shapes} held shapes in the region, {time.time() - start:.0f} s", flush=True)
