@@ -356,7 +356,7 @@ ECO1_COPY     := rtl model tb tests design.json
 # The patch changes the next state of the configuration error flag alone.
 ECO1_REGISTERS := u_ring.config_flag_reg
 
-.PHONY: eco1-src eco1-bench eco1 eco1-finish eco1-signoff
+.PHONY: eco1-src eco1-bench eco1 eco1-finish eco1-signoff eco1-image
 
 $(ECO1_SYNTH) $(ECO1_OUT)/15_eco.odb: LOGS := $(ECO1)/logs
 
@@ -424,6 +424,13 @@ eco1-signoff: eco1-finish
 
 eco1-signoff-run:
 	signoff run signoff/clic_eco1.toml -j $(CI_JOBS) $(SIGNOFF_ARGS)
+
+# The picture of the ECO's region in runs/, with sign-off's routing faults
+# marked, after make eco1-signoff.
+eco1-image:
+	klayout -b -r eco/eco1_image.py -rd gds_file=$(ECO1_OUT)/final.gds \
+		-rd lyp_file=$(PLATFORM)/KLayout/asap7.lyp -rd box="3 66 13.4 73.8" \
+		-rd violations=build/signoff/clic_eco1/routing/violations.txt -rd png_file=runs/08_eco1_region.png
 
 eco1-scan-shift:
 	scripts/scan_shift.sh $(ECO1_OUT)/final.odb
