@@ -407,3 +407,61 @@ analysis the specification's SRAM figures are used: 2.0 mW for each 256x128,
 1.2 mW for each 256x64 and 0.7 mW for the 256x32 (specification, section 7).
 The SRAMs have no layout in the kit, so they are empty cells in the GDS and
 must be black boxes in the chip's DRC and LVS, as in the block's sign-off.
+
+12 Release 1.1 (ECO 1)
+======================
+
+Release 1.1 is release 1.0's routed block with one functional change, made
+as an ECO on its final database (run 08, stage run b, runs/08_eco1.rst).
+Sections 1 to 11 keep release 1.0's figures; this section gives what changed
+for the chip. Release 1.1 is not signed off: its layout has 16
+corner-to-corner spacing faults on M2 to M4 beside the new cells, near
+(9, 70) um, which the kit's deck flags as M2.S.6 and M3.S.6 (signoff/pending).
+A chip that takes release 1.1 takes them with it; release 1.0.1 has none.
+
+Registers. A write of ``PASSES`` whose bits 1:0 are 0 still sets 1 pass, and
+now also sets the configuration error flag, ``STATUS`` bit 2, as an illegal
+``PRB`` write does; a write of 1 to bit 2 clears it (interface
+specification, register ring, registers). Software that writes 0 to
+``PASSES`` on purpose sees the flag where release 1.0 gave none. No other
+register, port or behaviour changes.
+
+Netlist. The flag's next-state cone was replaced: 57 cells came in (named
+``eco1_cell_*``) and 7 gates of the old cone that fed nothing else went.
+No flip-flop was added, removed or moved, so the scan chains and the clock
+trees are release 1.0's, and no released cell moved. Fill cells within 4 um
+of the new cells were replaced.
+
+Views. Every view was rebuilt from the ECO's database by ``make views`` and
+read back, the chip's grid read-back of section 4.1 included. Compared with
+release 1.0's views of run 06:
+
+======================================  ============================================================
+View                                    Change
+======================================  ============================================================
+``clic.lef``                            None: the same outline, pins, supply straps and obstructions
+``clic_func.sdc``                       None
+``clic_shift.sdc``                      Only the reference register of the input budgets, which is
+                                        the register nearest the mean arrival; the budgets are the
+                                        same
+``clic_ss.lib``, ``clic_ff.lib``        ``ring_clk`` to ``ring_in_ready`` and to ``ring_out_valid``
+                                        take up to 17.0 and 11.8 ps longer at SS (7.4 and 5.9 ps at
+                                        FF); every other arc moves by less than 5 ps at SS and 2 ps
+                                        at FF; the area grows by 4.0 um2
+``clic.v``, ``clic_power.v``            The new cone
+``clic_ss.spef``, ``clic_ff.spef``      The rerouted nets and their neighbours
+``clic.gds``                            The new cells, their fill and 107 rerouted nets
+======================================  ============================================================
+
+The two ring outputs pass one gate that the ring's reset register drives
+(in releases 1.0 and 1.1 alike, which section 6's "every output comes from a
+flip-flop" leaves out), and that register's output is one of the new cone's
+leaves: its net has a fifth load and was
+rerouted to it, 6.5 fF in place of 5.2 fF, and its clock-to-output rose from
+133.0 to 141.5 ps at SS (flow timing report of run 08). The later of the two,
+``ring_out_valid``, arrives 531.8 ps after the ``ring_clk`` edge at SS, against
+the 5,000 ps that the register ring's output budget allows (section 6). The pin, supply and scan tables
+that flow/views_tables.tcl writes are unchanged. The mean clock arrival at the ring port registers rose by 0.9 ps
+at SS and 0.7 ps at FF (section 5.1 gives release 1.0's), with the clock
+tree unchanged: the rerouted nets run beside ring clock wires near the
+block's left edge.

@@ -13,7 +13,9 @@ for runs 03 to 05, whose hold column is the worst at FF and whose DRC column
 counts the router's markers and the kit deck's judged markers. Run 04's figures
 are from before its ECO stage. Runs 05 and 06 are the release runs of
 releases 1.0 and 1.0.1, built by ``make signoff`` from a clean checkout. Run
-07 is a trial of the ECO 1 stage, stopped in its router.
+07 is a trial of the ECO 1 stage, stopped in its router. Run 08 is ECO 1 on
+the released database (release 1.1, not signed off); its DRC column counts
+sign-off's routing and kit-deck faults, all corner-to-corner spacing.
 
 ====  ===========================  ===================  ========  ========  ======  ========  =====  ============  ========
 Run   Commit                       Stage reached        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)    Record
@@ -25,6 +27,7 @@ Run   Commit                       Stage reached        WNS (ps)  TNS (ps)  Hold
 05    76423ee (flow) on 71c8a0f    Release, sign-off    +5.7      0         +11.0   0         0/0    34,533 die    05_release.rst
 06    197415c on 71c8a0f           Release, sign-off    +5.7      0         +11.0   0         0/0    34,533 die    06_release_1_0_1.rst
 07    eco/eco1.tcl on run 06       ECO trial, stopped   n/a       n/a       n/a     n/a       232    34,533 die    07_eco1_trial.rst
+08    b52f5ba (ECO) on run 06      ECO 1, sign-off      +5.8      0         +11.0   n/a       16/3   34,533 die    08_eco1.rst
 ====  ===========================  ===================  ========  ========  ======  ========  =====  ============  ========
 
 The area is the die's bounding box, 214.60 um by 160.92 um, of which the L

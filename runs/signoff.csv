@@ -13,3 +13,17 @@ clic,setup_slack_ns,0.005742
 clic,synth_cells,67659
 clic,timed_endpoints,44732
 clic,wire_length_um,475441
+clic_eco1,bench_window_cycles,2461
+clic_eco1,cell_area_um2,11128.4
+clic_eco1,core_area_um2,34416.9
+clic_eco1,die_area_um2,34532.8
+clic_eco1,excepted_endpoints,296
+clic_eco1,exceptions,10
+clic_eco1,hold_slack_ns,0.010967
+clic_eco1,max_delays_ns,10.941
+clic_eco1,period_ns,0.941
+clic_eco1,power_mw,54.5729
+clic_eco1,setup_slack_ns,0.005841
+clic_eco1,synth_cells,67510
+clic_eco1,timed_endpoints,44732
+clic_eco1,wire_length_um,475774

@@ -9,7 +9,7 @@ is one flat ASAP7 macro, `clic`, at 1.0625 GHz (941 ps) with six SRAMs, and
 processes one 273-PRB, 30 kHz carrier. The block is signed off: run 06,
 `make signoff` of release 1.0.1 from a clean checkout with an empty build
 folder, gave SIGNOFF PASS with every project check passing
-(runs/06_release_1_0_1.rst). signoff/pending is empty.
+(runs/06_release_1_0_1.rst). signoff/pending holds only release 1.1's rows (`clic_eco1`), and none of release 1.0.1's.
 
 ## Releases
 
@@ -19,11 +19,14 @@ Each release is listed below with the commit whose build gave its figures.
 |---|---|---|---|---|
 | 1.0 | 76423ee (stages 1 to 14 built at 2f3e28e, records up to 8088a5a) | run 05 | SIGNOFF PASS, also with `--release` | First release |
 | 1.0.1 | 197415c | run 06 | SIGNOFF PASS, every project check passed | The abstract leaves V9 and the Pad layer free for the chip's top grid, and the views' read-back builds that grid; the routed database is release 1.0's |
+| 1.1 | b52f5ba (ECO stage; main's d76b0e8 differs only in comments and the sign-off's exceptions) | run 08 | Not signed off: SIGNOFF OPEN (27 passed; routing and drc open), 16 corner-spacing faults beside the new cells in signoff/pending; every project check passed | ECO 1 on release 1.0's routed database: a `PASSES` write of 0 also sets the configuration error flag |
 
-Release 1.1 (ECO 1, a configuration error on a `PASSES` write of 0) is in
-preparation: its patch, patched bench and sign-off configuration are in
-eco/ and signoff/clic_eco1.toml, and its ECO stage has not yet run on the
-released database (runs/07_eco1_trial.rst).
+Release 1.1 was made by `make eco1` and `make eco1-signoff` in run 06's
+build (runs/08_eco1.rst). Its ECO stage routes only the changed nets and
+their nearest neighbours, in a copy of the database cut to their region, in
+about 11 minutes; the router does not keep corner-to-corner spacing against
+the nets that it holds, and three ways of mending that did not converge, so
+the faults stand open. Release 1.0's `make signoff` is untouched by it.
 
 ![Routed layout, run 05](runs/routed_metal.png)
 
@@ -82,7 +85,8 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 | `make views` | The hand-off views in build/clic/views (GDS, abstract LEF, SS and FF Liberty, netlist with and without supplies, SPEF, standalone SDC of both modes), each read back once by OpenROAD or KLayout |
 | `make signoff` | Rebuilds what is missing up to the GDS, builds the views, runs `signoff run signoff/clic.toml` (both modes, every corner) and the project's own checks below on the final database and netlists, and counts their verdicts; `make signoff SIGNOFF_ARGS=--record CI_JOBS=14` writes the run's figures to runs/signoff.csv after a change that moves them |
 | `make eco1-bench` | ECO 1's patch applied to a copy in build/eco1/src, its model tests, and `signoff run signoff/clic_eco1.toml --only lock,design,bench` on the patched bench (part of `make ci`) |
-| `make eco1` | ECO 1's stage: the patched RTL synthesized by the release's script, the changed register's cone (eco/eco1_cones.py) taken into release 1.0's final database, placed with every released cell locked, and its nets routed (eco/eco1.tcl) |
+| `make eco1` | ECO 1's stage: the patched RTL synthesized by the release's script, the changed register's cone (eco/eco1_cones.py) taken into release 1.0's final database, placed with every released cell locked, and only its nets and their nearest neighbours routed (eco/eco1.tcl, eco/eco1_route.py on a copy cut to their region with every other net held) |
+| `make eco1-image` | The picture of the ECO's region with sign-off's routing faults marked (runs/08_eco1_region.png), after `make eco1-signoff` |
 | `make eco1-signoff` | Finishing, GDS, extraction and views of the ECO's database in build/eco1, then `signoff run signoff/clic_eco1.toml` and the project's checks on it |
 | `make check-floorplan` | Holds the detailed placement to the floorplan and scan targets |
 | `python3 model/gen_cases.py` | Regenerates tests/cases from the reference model |
