@@ -330,7 +330,7 @@ ci:
 	test $$failed -eq 0
 
 ci-model:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q tests/test_model.py tests/test_eco1_check.py
 
 ci-signoff:
 	signoff run signoff/clic.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff-ci
@@ -387,6 +387,7 @@ $(ECO1)/edit.tcl: $(ECO1_SYNTH) $(OUT)/synth.v eco/eco1_cones.py
 		--tcl $@ --report $(ECO1)/cones.rpt
 
 $(ECO1_OUT)/15_eco.odb: $(ECO1)/edit.tcl $(OUT)/final.odb $(OUT)/reports/route_timing.rpt eco/eco1.tcl eco/eco1_route.py \
+		eco/eco1_check.tcl eco/eco1_check.py \
 		$(ROUTE_SETTINGS) $(SDC_FILES)
 	@mkdir -p $(ECO1_OUT)
 	$(call run,eco1,ECO_EDIT=$(ECO1)/edit.tcl ECO_OUTPUT=$@ ECO_SPEF=$(OUT)/final.spef $(OPENROAD) eco/eco1.tcl)

@@ -123,3 +123,23 @@ F5    The abstract obstructs M9 and the Pad layer over    high      The abstract
       integration notes require, on which the sign-off              from its LEF and fails unless every crossing
       IR figure rests.                                              lands.
 ====  ==================================================  ========  ==================================================  ==================================
+
+6 Review of release 1.1
+=======================
+
+Release 1.1's ECO database was read with sign-off's routing check and the
+router's own check over the ECO's region. The finding is listed below.
+
+====  ==================================================  ========  ==================================================  ==================================
+#     Failing case                                        Severity  Fix                                                 Covered by
+====  ==================================================  ========  ==================================================  ==================================
+F6    ECO 1's router held the untouched nets as special   high      The held nets' shapes are written with the shape    The ECO stage's rule check with
+      nets with shape type NONE, which it reads as paths            type STRIPE, which the router reads as drawn, so    every net regular (ECO database
+      whose ends reach half a width beyond the drawn                it keeps corner spacing to them. The stage checks   against the released one over
+      box. A held line end looked 9 nm longer, so a                 its region with every net regular, as sign-off      the router's region) and sign-off
+      rerouted end beside it looked like a legal                    does, and stops on a fault that the released        ``routing`` and ``drc`` of
+      parallel run while the drawn corners lay under                database lacks.                                     clic_eco1 in run 09
+      0.020 um apart: 16 corner-spacing faults in the
+      GDS (M2.S.6, M3.S.6) that the router never
+      reported.
+====  ==================================================  ========  ==================================================  ==================================

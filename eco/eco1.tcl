@@ -449,13 +449,15 @@ while {$attempts < 4} {
     set next_file $route_dir/next_$attempts.txt
     set freed_file $route_dir/freed_$attempts.txt
     set log_file $route_dir/route_$attempts.log
-    file delete $eco_output $drc_report $next_file $freed_file
+    set region_file $route_dir/region_$attempts.txt
+    file delete $eco_output $drc_report $next_file $freed_file $region_file
     set started [clock seconds]
     set failed [catch {exec env ECO_ROUTE_DB=$edited ECO_ROUTE_OUTPUT=$eco_output \
         ECO_ROUTE_DRC=$drc_report ECO_ROUTE_FREE=$free_file \
         ECO_ROUTE_FREED=$freed_file ECO_ROUTE_NEXT=$next_file \
         ECO_ROUTE_MARGIN=$route_marker_margin ECO_ROUTE_END_ITER=$eco_route_end_iter \
         ECO_ROUTE_THREADS=$route_threads ECO_ROUTE_REGION_MARGIN=$route_region_margin \
+        ECO_ROUTE_REGION_OUT=$region_file \
         openroad -python -no_splash -threads $route_threads -exit eco/eco1_route.py > $log_file 2>@1}]
     set log [exec cat $log_file]
     set seconds [expr {[clock seconds] - $started}]
@@ -494,6 +496,29 @@ if {$markers < 0 || ![file exists $eco_output]} {
 }
 set rerouted [lsort $freed]
 
+# ---------------------------------------------------------------- rule check
+
+# The router's region of the last attempt is checked with every net regular,
+# as sign-off's routing check sees the block, in the released database and in
+# the ECO's, side by side. A marker between nets that the released database
+# lacks stops the stage (eco/eco1_check.py).
+set check_box [string trim [exec cat $region_file]]
+set check_threads [expr {max(1, $route_threads / 2)}]
+set check_commands {}
+foreach {name database} [list release $build/$eco_input eco $eco_output] {
+    lappend check_commands "ECO_CHECK_DB=$database ECO_CHECK_BOX='$check_box'\
+        ECO_CHECK_OUTPUT=$route_dir/check_$name.rpt openroad -no_splash -no_init -threads $check_threads\
+        -exit eco/eco1_check.tcl > $route_dir/check_$name.log 2>&1 &"
+}
+exec bash -c "[join $check_commands \n]\nwait"
+foreach name {release eco} {
+    if {![regexp -line {^ECO check: (\d+) markers} [exec cat $route_dir/check_$name.log] -> count]} {
+        error "the rule check of the $name database did not finish:\n[exec tail -20 $route_dir/check_$name.log]"
+    }
+}
+set check_failed [catch {exec python3 eco/eco1_check.py $route_dir/check_release.rpt $route_dir/check_eco.rpt} check_result]
+puts $check_result
+
 # ---------------------------------------------------------------- report
 
 set report [open $eco_reports/eco1.rpt w]
@@ -518,8 +543,15 @@ foreach line $attempt_log {
     puts $report "  $line"
 }
 puts $report [format "%-28s %d" "router markers" $markers]
+puts $report "rule check, every net regular, over [lmap value $check_box {format %.3f [expr {$value / 1000.0}]}] um"
+foreach line [split $check_result \n] {
+    puts $report "  $line"
+}
 close $report
 puts [exec cat $eco_reports/eco1.rpt]
 if {$markers} {
     error "ECO 1: $markers router markers"
+}
+if {$check_failed} {
+    error "ECO 1: the rule check with every net regular found markers that the released database lacks"
 }

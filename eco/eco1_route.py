@@ -16,6 +16,7 @@
 #                     rerouted nets, in um
 #   ECO_ROUTE_END_ITER the router's last iteration
 #   ECO_ROUTE_THREADS the thread count
+#   ECO_ROUTE_REGION_OUT file written with the region, in database units
 # and optionally
 #   ECO_ROUTE_CELLS and ECO_ROUTE_CELL_MARGIN: a file of the new cells' names,
 #   one a line, and a neighbourhood in um; nets with a wire on M1 to M3 within
@@ -33,11 +34,17 @@
 # nets with a shape within the margin of a marker, or named by one, are
 # written to ECO_ROUTE_NEXT for the next attempt.
 #
-# Known limit: the router does not keep corner-to-corner spacing against a
-# special net's shapes. Run 08's sign-off found 16 such faults between
-# rerouted and held nets, where the router reported none. Two further
-# attempts, freeing the held nets of each fault and giving each fault a
-# keep-out zone, did not converge (runs/08_eco1.rst, section 3).
+# The held nets' shapes are written with the shape type STRIPE, not NONE. The
+# router reads a special net's box of shape type NONE as a path whose ends
+# extend by half its width beyond the box, so a held line end looked 9 nm
+# longer on M2 and M3 than drawn. A rerouted end beside it then looked like a
+# parallel run at the ordinary spacing, while the drawn corners lay under the
+# 0.020 um corner-to-corner spacing: run 08's 16 faults. With any other shape
+# type the router reads the box as drawn and keeps corner spacing to it
+# (runs/09_release_1_1_1.rst, section 2).
+#
+# The result is checked by eco/eco1.tcl with every net regular, as sign-off
+# checks it, over the router's region (ECO_ROUTE_REGION_OUT).
 
 import os
 import re
@@ -233,6 +240,8 @@ def main():
         boxes.extend(bterm.getBBox() for bterm in net.getBTerms())
     region = (min(box.xMin() for box in boxes) - region_margin, min(box.yMin() for box in boxes) - region_margin,
               max(box.xMax() for box in boxes) + region_margin, max(box.yMax() for box in boxes) + region_margin)
+    with open(env("ECO_ROUTE_REGION_OUT"), "w") as handle:
+        handle.write(" ".join(str(value) for value in region) + "\n")
 
     def inside(box):
         return overlaps((box.xMin(), box.yMin(), box.xMax(), box.yMax()), [region])
@@ -262,7 +271,8 @@ def main():
 
     # The held nets become special nets whose wires are their routed shapes in
     # the region. The router routes every net that has guides, special or
-    # not, so their guides go too.
+    # not, so their guides go too. The shape type STRIPE makes the router read
+    # each box as drawn (see the top of this file).
     region_shapes = 0
     for name, (wire, shapes) in held.items():
         net = block.findNet(name)
@@ -274,9 +284,9 @@ def main():
                 continue
             region_shapes += 1
             if origin is None:
-                odb.dbSBox_create(swire, target, *box, "NONE")
+                odb.dbSBox_create(swire, target, *box, "STRIPE")
             else:
-                odb.dbSBox_create(swire, target, *origin, "NONE")
+                odb.dbSBox_create(swire, target, *origin, "STRIPE")
         net.setSpecial()
     print(f"ECO route: {len(freed)} nets to route, {len(held)} held as they are "
           f"({clock_kept} clock nets beside the new cells held), "
