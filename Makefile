@@ -267,23 +267,41 @@ FORCE:
 
 # ---------------------------------------------------------------- sign-off
 
-# The whole sign-off of the routed block, then the project's own checks on
-# the final database and netlists. Each verdict is counted, as in CI.
+# make signoff builds release 1.0's block from RTL to GDS, takes ECO 1 into
+# its final database, and runs the sign-off and the project's own checks on
+# both databases, counting every verdict in one tally. Steps that do not
+# depend on each other run side by side:
+#   1. the release's stages beside ECO 1's patched copy, synthesis and cone
+#      edit (make -j 2; the synthesis takes one core and under 2 GB);
+#   2. the release's lane (views, sign-off, project scripts) beside ECO 1's
+#      lane (ECO stage, finishing, GDS, extraction, views, sign-off, project
+#      scripts). The two sign-off runs take turns through a lock, so that at
+#      most one of them (SIGNOFF_JOBS jobs) runs beside the other lane's
+#      single OpenROAD session (at most route_threads threads).
+# Each lane's output is in its log; the verdicts are printed and counted.
 SIGNOFF_SCRIPTS := views signoff-run scan-shift reset-rtl reset-netlist density accumulator-loop floorplan-final
+SIGNOFF_JOBS    := 7
+SIGNOFF_LOCK    := build/signoff.lock
+SIGNOFF_LOGS    := build/signoff-logs
 
-.PHONY: signoff $(SIGNOFF_SCRIPTS)
+.PHONY: signoff signoff-build $(SIGNOFF_SCRIPTS)
 
-signoff: $(OUT)/final.gds $(OUT)/reports/route_timing.rpt
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_SCRIPTS); do \
-		if $(MAKE) --no-print-directory $$step; then \
-			echo "signoff: $$step passed"; passed=$$((passed + 1)); \
-		else \
-			echo "signoff: $$step FAILED"; failed=$$((failed + 1)); \
-		fi; \
-	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+# (ECO 1's cone edit is a further prerequisite, named in the ECO 1 section.)
+signoff-build: $(OUT)/final.gds $(OUT)/reports/route_timing.rpt
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory -j 2 signoff-build
+	@MAKE="$(MAKE)" flow/tally.sh signoff $(SIGNOFF_LOGS)/release.log $(SIGNOFF_LOGS)/release.count \
+		$(SIGNOFF_SCRIPTS) & \
+	MAKE="$(MAKE)" flow/tally.sh eco1 $(SIGNOFF_LOGS)/eco1.log $(SIGNOFF_LOGS)/eco1.count \
+		eco1 eco1-finish $(ECO1_SCRIPTS) & \
+	wait; \
+	read rp rf < $(SIGNOFF_LOGS)/release.count; \
+	read ep ef < $(SIGNOFF_LOGS)/eco1.count; \
+	echo "signoff: release 1.0 $$rp passed, $$rf failed; ECO 1 $$ep passed, $$ef failed"; \
+	echo "signoff: $$((rp + ep)) passed, $$((rf + ef)) failed"; \
+	test $$((rf + ef)) -eq 0
 
 # After a change that moves the main figures, the sign-off run is made with
 # SIGNOFF_ARGS=--record, which writes runs/signoff.csv for the next runs to
@@ -291,7 +309,7 @@ signoff: $(OUT)/final.gds $(OUT)/reports/route_timing.rpt
 SIGNOFF_ARGS :=
 
 signoff-run:
-	signoff run signoff/clic.toml -j $(CI_JOBS) $(SIGNOFF_ARGS)
+	flock $(SIGNOFF_LOCK) signoff run signoff/clic.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 scan-shift:
 	scripts/scan_shift.sh $(OUT)/final.odb
@@ -394,6 +412,10 @@ $(ECO1_OUT)/15_eco.odb: $(ECO1)/edit.tcl $(OUT)/final.odb $(OUT)/reports/route_t
 
 eco1: $(ECO1_OUT)/15_eco.odb
 
+# make signoff builds the patched copy, its synthesis and the cone edit
+# beside the release's stages.
+signoff-build: $(ECO1)/edit.tcl
+
 # The release's finishing, extraction, GDS and views, run on the ECO's
 # database by this Makefile in build/eco1. The ECO's database is taken as it
 # stands there.
@@ -424,7 +446,7 @@ eco1-signoff: eco1-finish
 	test $$failed -eq 0
 
 eco1-signoff-run:
-	signoff run signoff/clic_eco1.toml -j $(CI_JOBS) $(SIGNOFF_ARGS)
+	flock $(SIGNOFF_LOCK) signoff run signoff/clic_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The picture of the ECO's region in runs/, with sign-off's routing faults
 # marked, after make eco1-signoff.
