@@ -449,11 +449,13 @@ eco1-signoff-run:
 	flock $(SIGNOFF_LOCK) signoff run signoff/clic_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The picture of the ECO's region in runs/, with sign-off's routing faults
-# marked, after make eco1-signoff.
+# marked, after make eco1-signoff (ECO1_IMAGE names the picture).
+ECO1_IMAGE := runs/08_eco1_region.png
+
 eco1-image:
 	klayout -b -r eco/eco1_image.py -rd gds_file=$(ECO1_OUT)/final.gds \
 		-rd lyp_file=$(PLATFORM)/KLayout/asap7.lyp -rd box="3 66 13.4 73.8" \
-		-rd violations=build/signoff/clic_eco1/routing/violations.txt -rd png_file=runs/08_eco1_region.png
+		-rd violations=build/signoff/clic_eco1/routing/violations.txt -rd png_file=$(ECO1_IMAGE)
 
 eco1-scan-shift:
 	scripts/scan_shift.sh $(ECO1_OUT)/final.odb
