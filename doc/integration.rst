@@ -251,8 +251,43 @@ subtracts the insertion delay from the arcs.
 6 Port budgets
 ==============
 
-Every input is registered at the pins and every output comes from a
-flip-flop. Each budget is the share of the period that lies outside the block,
+Every input is registered at the pins. Every output comes from a flip-flop
+except six handshake outputs, each of which passes one gate after its
+register, the AND of the register's output with its domain's reset
+synchronizer output (design review R5; in the netlist a NOR2 of the two
+inverted signals, ahead of the port buffer): ``tone_ready``,
+``out_valid``, ``bnd_in_ready`` and ``bnd_out_valid`` with the core's
+(``u_reset_core.rst_n_out_reg``), ``ring_in_ready`` and ``ring_out_valid``
+with the ring's (``u_reset_ring.rst_n_out_reg``). The gate is there so that no
+port accepts or offers a transfer while the logic behind it is in reset
+(interface specification, section 1): the synchronizer output falls as the
+reset is asserted, without waiting for a clock edge. These six outputs
+therefore change on the clock edge through one more gate than a registered
+output, and also as a reset is asserted. Their clock-to-output in the
+Liberty models, from the clock pin at the SDC's 10 fF load (so it includes
+the clock tree's insertion delay, section 5.2), is given below in ps
+(scripts/liberty_arc.py on the views of run 09):
+
+=====================  ==========  ================  ================  ================  ================
+Output                 Clock       1.0.1 SS          1.0.1 FF          1.1.1 SS          1.1.1 FF
+=====================  ==========  ================  ================  ================  ================
+``tone_ready``         clk         816.9             451.7             816.9             451.7
+``out_valid``          clk         795.8             436.5             795.8             436.5
+``bnd_in_ready``       clk         701.1             379.7             701.1             379.7
+``bnd_out_valid``      clk         704.3             376.2             704.3             376.2
+``ring_in_ready``      ring_clk    402.8             200.9             413.1             207.2
+``ring_out_valid``     ring_clk    491.8             254.4             501.5             259.4
+=====================  ==========  ================  ================  ================  ================
+
+Each is the later of the rising and falling arc. Less the late mean
+arrival at SS of the interface's port registers (section 5.1), release
+1.1.1's arcs take 408 ps (``tone_ready``) of the block's 581 ps, 391 ps
+(``out_valid``) of 486 ps, 301 and 304 ps (``bnd_in_ready``,
+``bnd_out_valid``) of 396 ps, and 326 and 414 ps (``ring_in_ready``,
+``ring_out_valid``) of 4,700 ps; sign-off's timing of both modes, which
+counts from the SDC's reference register, met every output in run 09.
+
+Each budget is the share of the period that lies outside the block,
 counted from the mean clock arrival at the block's registers. The SDC gives it
 as an input or output delay with a ``-reference_pin``, the register nearest
 the mean at SS and FF. The chip owns the budget and the block owns the rest of
@@ -408,16 +443,17 @@ analysis the specification's SRAM figures are used: 2.0 mW for each 256x128,
 The SRAMs have no layout in the kit, so they are empty cells in the GDS and
 must be black boxes in the chip's DRC and LVS, as in the block's sign-off.
 
-12 Release 1.1 (ECO 1)
-======================
+12 Releases 1.1 and 1.1.1 (ECO 1)
+=================================
 
-Release 1.1 is release 1.0's routed block with one functional change, made
-as an ECO on its final database (run 08, stage run b, runs/08_eco1.rst).
-Sections 1 to 11 keep release 1.0's figures; this section gives what changed
-for the chip. Release 1.1 is not signed off: its layout has 16
-corner-to-corner spacing faults on M2 to M4 beside the new cells, near
-(9, 70) um, which the kit's deck flags as M2.S.6 and M3.S.6 (signoff/pending).
-A chip that takes release 1.1 takes them with it; release 1.0.1 has none.
+Release 1.1.1 is release 1.0's routed block with one functional change, made
+as an ECO on its final database by ``make signoff`` (run 09,
+runs/09_release_1_1_1.rst). Sections 1 to 11 keep release 1.0's figures,
+except the output list of section 6; this section gives what changed for the
+chip. Release 1.1.1 is signed off. Release 1.1 (run 08) made the same change
+but left 16 corner-to-corner spacing faults on M2 to M4 beside the new cells,
+which the kit's deck flags as M2.S.6 and M3.S.6; 1.1.1 replaces it, and a
+chip should not take 1.1.
 
 Registers. A write of ``PASSES`` whose bits 1:0 are 0 still sets 1 pass, and
 now also sets the configuration error flag, ``STATUS`` bit 2, as an illegal
@@ -434,34 +470,29 @@ of the new cells were replaced.
 
 Views. Every view was rebuilt from the ECO's database by ``make views`` and
 read back, the chip's grid read-back of section 4.1 included. Compared with
-release 1.0's views of run 06:
+release 1.0.1's views, rebuilt in the same run:
 
 ======================================  ============================================================
 View                                    Change
 ======================================  ============================================================
-``clic.lef``                            None: the same outline, pins, supply straps and obstructions
-``clic_func.sdc``                       None
-``clic_shift.sdc``                      Only the reference register of the input budgets, which is
-                                        the register nearest the mean arrival; the budgets are the
-                                        same
-``clic_ss.lib``, ``clic_ff.lib``        ``ring_clk`` to ``ring_in_ready`` and to ``ring_out_valid``
-                                        take up to 17.0 and 11.8 ps longer at SS (7.4 and 5.9 ps at
-                                        FF); every other arc moves by less than 5 ps at SS and 2 ps
-                                        at FF; the area grows by 4.0 um2
+``clic.lef``                            None: the same file
+``clic_func.sdc``, ``clic_shift.sdc``   None: the same files
+``clic_ss.lib``, ``clic_ff.lib``        ``ring_clk`` to ``ring_in_ready`` takes up to 14.7 ps longer
+                                        at SS and 6.3 ps at FF, to ``ring_out_valid`` up to 10.3 and
+                                        5.0 ps (section 6 gives both at 10 fF); every other table
+                                        moves by less than 4.5 ps at SS and 1.8 ps at FF; the area
+                                        grows from 16,964.279 to 16,968.246 um2
 ``clic.v``, ``clic_power.v``            The new cone
 ``clic_ss.spef``, ``clic_ff.spef``      The rerouted nets and their neighbours
-``clic.gds``                            The new cells, their fill and 107 rerouted nets
+``clic.gds``                            The new cells, their fill and 106 rerouted nets
+Pin, supply and scan tables             None: the same files
+Latency reports                         The mean clock arrival at the ring's port registers rises by
+                                        0.5 ps at SS and 0.4 ps at FF, at the bundle port's by 0.1 ps
 ======================================  ============================================================
 
-The two ring outputs pass one gate that the ring's reset register drives
-(in releases 1.0 and 1.1 alike, which section 6's "every output comes from a
-flip-flop" leaves out), and that register's output is one of the new cone's
-leaves: its net has a fifth load and was
-rerouted to it, 6.5 fF in place of 5.2 fF, and its clock-to-output rose from
-133.0 to 141.5 ps at SS (flow timing report of run 08). The later of the two,
-``ring_out_valid``, arrives 531.8 ps after the ``ring_clk`` edge at SS, against
-the 5,000 ps that the register ring's output budget allows (section 6). The pin, supply and scan tables
-that flow/views_tables.tcl writes are unchanged. The mean clock arrival at the ring port registers rose by 0.9 ps
-at SS and 0.7 ps at FF (section 5.1 gives release 1.0's), with the clock
-tree unchanged: the rerouted nets run beside ring clock wires near the
-block's left edge.
+The two ring outputs pass the gate that the ring's reset synchronizer drives
+(section 6), and that register's output is one of the new cone's leaves: its
+net has a further load and was rerouted, which is where their arcs grow.
+Release 1.1's views (run 08) had grown the same arcs by up to 17.0 and
+11.8 ps at SS. The functional and shift SDCs are byte for byte release
+1.0.1's: the budgets and their reference registers do not change.
