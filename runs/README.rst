@@ -15,7 +15,10 @@ are from before its ECO stage. Runs 05 and 06 are the release runs of
 releases 1.0 and 1.0.1, built by ``make signoff`` from a clean checkout. Run
 07 is a trial of the ECO 1 stage, stopped in its router. Run 08 is ECO 1 on
 the released database (release 1.1, not signed off); its DRC column counts
-sign-off's routing and kit-deck faults, all corner-to-corner spacing.
+sign-off's routing and kit-deck faults, all corner-to-corner spacing. Run
+09 is the release run of 1.1.1: one ``make signoff`` from a clean checkout,
+which built release 1.0's block and ECO 1 on it; its figures are the ECO
+database's, and release 1.0's part gave run 06's to the last digit.
 
 ====  ===========================  ===================  ========  ========  ======  ========  =====  ============  ========
 Run   Commit                       Stage reached        WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)    Record
@@ -28,11 +31,14 @@ Run   Commit                       Stage reached        WNS (ps)  TNS (ps)  Hold
 06    197415c on 71c8a0f           Release, sign-off    +5.7      0         +11.0   0         0/0    34,533 die    06_release_1_0_1.rst
 07    eco/eco1.tcl on run 06       ECO trial, stopped   n/a       n/a       n/a     n/a       232    34,533 die    07_eco1_trial.rst
 08    b52f5ba (ECO) on run 06      ECO 1, sign-off      +5.8      0         +11.0   n/a       16/3   34,533 die    08_eco1.rst
+09    8768f24 on 71c8a0f           Release, both        +5.8      0         +11.0   0         0/0    34,533 die    09_release_1_1_1.rst
 ====  ===========================  ===================  ========  ========  ======  ========  =====  ============  ========
 
 The area is the die's bounding box, 214.60 um by 160.92 um, of which the L
 holds 29,688 um2. The layout pictures are placed.png, routed.png and
 routed_metal.png (placed.png from run 05's placement, the others from run 05's
 final database, which run 06 rebuilt the same) in this folder. signoff.csv
-holds run 05's recorded figures, which run 06 matched. Run 07's DRC column
+holds run 05's recorded figures for ``clic``, which runs 06 and 09 matched,
+and run 09's for ``clic_eco1``. 09_eco1_region.png is run 09's picture of
+ECO 1's region (``make eco1-image``). Run 07's DRC column
 counts the markers at 60% of its router's first pass.

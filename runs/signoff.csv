@@ -22,8 +22,8 @@ clic_eco1,exceptions,10
 clic_eco1,hold_slack_ns,0.010967
 clic_eco1,max_delays_ns,10.941
 clic_eco1,period_ns,0.941
-clic_eco1,power_mw,54.5729
-clic_eco1,setup_slack_ns,0.005841
+clic_eco1,power_mw,54.5728
+clic_eco1,setup_slack_ns,0.005767
 clic_eco1,synth_cells,67510
 clic_eco1,timed_endpoints,44732
-clic_eco1,wire_length_um,475774
+clic_eco1,wire_length_um,475773

@@ -6,10 +6,12 @@ and the neighbor cell's downlink point on every tone by max-log ML,
 re-estimates the interferer channel of each 2-PRB bundle by least squares, and
 after one to three passes outputs the tones with the interference removed. It
 is one flat ASAP7 macro, `clic`, at 1.0625 GHz (941 ps) with six SRAMs, and
-processes one 273-PRB, 30 kHz carrier. The block is signed off: run 06,
-`make signoff` of release 1.0.1 from a clean checkout with an empty build
-folder, gave SIGNOFF PASS with every project check passing
-(runs/06_release_1_0_1.rst). signoff/pending holds only release 1.1's rows (`clic_eco1`), and none of release 1.0.1's.
+processes one 273-PRB, 30 kHz carrier. The latest signed-off release is
+1.1.1: run 09, one `make signoff` from a clean checkout of 8768f24 with an
+empty build folder, built release 1.0's block and ECO 1 on it and gave
+SIGNOFF PASS for both `clic` and `clic_eco1` with every project check
+passing, and `signoff run --release` passed on both
+(runs/09_release_1_1_1.rst). signoff/pending is empty.
 
 ## Releases
 
@@ -20,13 +22,19 @@ Each release is listed below with the commit whose build gave its figures.
 | 1.0 | 76423ee (stages 1 to 14 built at 2f3e28e, records up to 8088a5a) | run 05 | SIGNOFF PASS, also with `--release` | First release |
 | 1.0.1 | 197415c | run 06 | SIGNOFF PASS, every project check passed | The abstract leaves V9 and the Pad layer free for the chip's top grid, and the views' read-back builds that grid; the routed database is release 1.0's |
 | 1.1 | b52f5ba (ECO stage; main's d76b0e8 differs only in comments and the sign-off's exceptions) | run 08 | Not signed off: SIGNOFF OPEN (27 passed; routing and drc open), 16 corner-spacing faults beside the new cells in signoff/pending; every project check passed | ECO 1 on release 1.0's routed database: a `PASSES` write of 0 also sets the configuration error flag |
+| 1.1.1 | 8768f24 | run 09 | SIGNOFF PASS for `clic` and `clic_eco1`, also with `--release`; every project check passed on both databases | ECO 1 routed as drawn: the router reads the held nets' shapes as drawn and keeps corner spacing to them, and the stage checks its region with every net regular; `make signoff` builds and signs off the ECO too; replaces 1.1 |
 
 Release 1.1 was made by `make eco1` and `make eco1-signoff` in run 06's
-build (runs/08_eco1.rst). Its ECO stage routes only the changed nets and
-their nearest neighbours, in a copy of the database cut to their region, in
-about 11 minutes; the router does not keep corner-to-corner spacing against
-the nets that it holds, and three ways of mending that did not converge, so
-the faults stand open. Release 1.0's `make signoff` is untouched by it.
+build (runs/08_eco1.rst) and left 16 corner-to-corner spacing faults beside
+the new cells. Their cause was found on run 08's database
+(runs/09_release_1_1_1.rst, section 2): the ECO's router held the untouched
+nets as special nets whose shapes it read 9 nm longer at each line end than
+drawn, so it could not see the rule (design review F6). Release
+1.1.1 makes the same change with the shapes read as drawn, in the release
+run itself: its ECO stage routes only the changed nets and their nearest
+neighbours (106 nets) in a copy of the database cut to their region, in
+15 minutes, and stops unless a check of that region with every net regular
+finds no new fault.
 
 ![Routed layout, run 05](runs/routed_metal.png)
 
@@ -131,16 +139,16 @@ test, named in its commit.
 ## Open items
 
 None of the specification's targets is open: signoff/pending is empty after
-run 06. What the sign-off leaves out or estimates is stated in its notes and
+run 09. What the sign-off leaves out or estimates is stated in its notes and
 in runs/05_release.rst: figures through the SRAMs rest on their typical-only
 views, the SRAMs are black boxes in DRC and LVS, the kit has no antenna rules
 and no LVS deck, and the DRC deck ran on 75 of the die's 374 windows. Setup at
-SS holds by 5.7 ps.
+SS holds by 5.7 ps in release 1.0 and by 5.8 ps in release 1.1.1.
 
-Run 06's stages took 3 h 48 min on this 15-core machine (runs/06_release_1_0_1.rst,
-section 4): synthesis 116 s, placement stages 10 minutes, clock trees 548 s,
-global route 2,001 s, detailed route 5,302 s, the ECO stage 4,308 s (its
-router routes the whole block again), finishing and views 14 minutes, and the
-sign-off run with the project scripts about 33 minutes. Run 06's first
-`make signoff` was ended in its ECO stage when the machine ran out of memory
-beside another job, and the second start on the same build finished it.
+Run 09's `make signoff` took 4 h 35 min on this 15-core machine
+(runs/09_release_1_1_1.rst, section 8): synthesis 149 s, placement stages 13
+minutes, clock trees 676 s, global route 2,358 s, detailed route 4,301 s,
+release 1.0's ECO stage 4,036 s (its router routes the whole block again),
+finishing 4 minutes; then the release's views, sign-off and scripts (39
+minutes) beside ECO 1's stage, finishing and views (27 minutes), and ECO 1's
+sign-off and scripts after the release's sign-off (40 minutes).
