@@ -105,7 +105,10 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 | `openroad -exit scripts/port_skew.tcl` | Clock arrival at the port registers by port group against the mean over all registers of the clock, at SS on extracted parasitics (`DB=FILE SPEF=FILE`) |
 | `openroad -exit scripts/power_sources.tcl` | Regenerates signoff/power_sources.toml, the IR feed points where the chip's top grid crosses the M9 straps |
 
-`.ci/run` installs what is missing and calls `make ci`.
+`.ci/run` installs what is missing (make and git from Debian; pytest for the
+`python3` that PATH gives, from PyPI when that is a Python of its own such as
+pyenv's, from Debian when it is the system Python), stops when that `python3`
+still can't import pytest, and calls `make ci`.
 
 `make views` writes the hand-off views of the routed block and reads each one
 back. The LEF's obstructions cover the L on the implant layers and M1 to M8
