@@ -388,6 +388,13 @@ and markers
 ``scan_*``                      Top, left of the macros          M5
 ==============================  ===============================  ======
 
+``win_b_lo`` stands 20 nm west of the notch's vertical edge, and over it M5
+to M7 are free up to the notch's obstruction. Detailed routing therefore
+obstructs a strip 0.2 um wide along that edge on M2 to M7. On M6 the strip
+leaves open each channel pin's track, with 48 nm (M6's corner spacing) clear
+of the pin on either side, so that the pins are reached only along their own
+tracks and no other wire ends beside the notch.
+
 8.4 Power and clocks
 --------------------
 

@@ -97,7 +97,7 @@ Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 |---|---|
 | `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its gate and floorplan check, and `signoff run --early` on the placed database |
 | `make place` | Synthesis through detailed placement with the timing report and picture |
-| `make route` | Clock trees with the port registers tuned, repair at SS, TT and FF, global and detailed routing, the scripted reroute of the router's last markers, the ECO stage (port skew by threshold-voltage swaps of clock buffers, slew, setup and hold repair in both modes on extracted parasitics, the whole block rerouted from its guides, the nets behind its last markers routed again), the VT stage (setup at SS taken to 15 ps by threshold-voltage swaps on the worst paths, nothing moved or rerouted), and the extracted timing report with the routed picture |
+| `make route` | Clock trees with the port registers tuned, repair at SS, TT and FF, global routing, detailed routing with a keep-out strip along the notch's vertical edge, the scripted reroute of the router's last markers, the ECO stage (port skew by threshold-voltage swaps of clock buffers, slew, setup and hold repair in both modes on extracted parasitics, the whole block rerouted from its guides), the VT stage (setup at SS taken to 15 ps by threshold-voltage swaps on the worst paths, nothing moved or rerouted), and the extracted timing report with the routed picture |
 | `make gds` | The GDS, streamed by KLayout with the platform's layer map; the SRAMs stay empty cells |
 | `make views` | The hand-off views in build/clic/views (GDS, abstract LEF, SS and FF Liberty, netlist with and without supplies, SPEF, standalone SDC of both modes), each read back once by OpenROAD or KLayout |
 | `make signoff` | Rebuilds what is missing up to the GDS, then writes the views and runs `signoff run signoff/clic.toml` (both modes, every corner) and the project's own checks below on the final database and netlists, counting every verdict in one tally (log in build/signoff-logs). `make signoff SIGNOFF_ARGS=--record` writes the run's figures to runs/signoff.csv after a change that moves them |
