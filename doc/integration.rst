@@ -7,14 +7,11 @@ Delaware-CLIC integration notes
 
 ``clic`` is a flat ASAP7 hard macro with six SRAMs. A chip holds four
 instances, one per carrier. This document gives what the chip must provide
-to each instance and what it may assume. Every measured figure comes from
-the routed database of the release run, run 05 (RTL frozen at 71c8a0f),
-where it names run 05. Release 1.0.1 (run 06) rebuilt the same database and
-corrected only the abstract (sections 2 and 4), so its figures are run 05's. Figures that name run 04 come from run 04's routed
-database before its ECO stage (flow at commit 11b5be0); the pin, supply and
-scan tables that flow/views_tables.tcl writes are identical in both runs.
-Figures that rest on the SRAMs' typical-only and abstract views are marked
-as estimates.
+to each instance and what it may assume. It describes release 1.2, whose
+every measured figure comes from the routed database and views of its
+release run, run 11 (runs/11_release_1_2.rst), unless another run is named.
+Section 12 gives what changed for the chip since release 1.1.1. Figures that
+rest on the SRAMs' typical-only and abstract views are marked as estimates.
 
 ``make views`` writes the hand-off views into ``build/clic/views`` and reads
 each of them back. The views are listed below.
@@ -45,7 +42,7 @@ views`` fails when any view cannot be read or any of these comparisons fails.
 ===================
 
 The outline is an L, a rectangle less its top-right corner, which is left to
-the upstream channel estimator's memory bank. The dimensions of run 04's
+the upstream channel estimator's memory bank. The dimensions of run 11's
 database are given below.
 
 ==============================  =====================
@@ -72,13 +69,12 @@ cells.
 No shape of the block enters the notch on any of the kit's layers. The GDS
 still holds two layers that cover the notch: the outline on 235/0, which is
 the bounding box, and the DEF's placement blockages on layer 31/0, which is
-not one of the kit's layers. The chip's merge must drop layer 31/0. In
-release 1.1.1 the top row's VSS rail lies on the top edge, half outside the
-outline, every M9 strap runs to y = 160.929 um, and the VSS straps at x =
-0.016 and 60.496 um, which have stacks to that rail, run to y = 160.960 um,
-0.040 um above the edge. The layout of the current sources (run 10,
-not yet signed off) removes the two rows under the top edge and ends the M9
-straps at it, so every shape lies within the outline.
+not one of the kit's layers. The chip's merge must drop layer 31/0. Every
+shape of the block lies within the outline: the rows end two rows below the
+top edge and the M9 straps end at it (y = 160.920 um). In release 1.1.1 the
+top row's VSS rail lay on the top edge, half outside the outline, and the
+VSS straps at x = 0.016 and 60.496 um ran to y = 160.960 um, 0.040 um above
+it.
 
 The block's rows end 1.08 um below the notch (run 03), and its M9 straps
 under the notch stop 1.0 um short of it. The memory bank must keep at least
@@ -91,8 +87,8 @@ be reached from the notch.
 
 The signal pins are 0.40 um deep and lie on the L's outline. The table below
 lists them by edge and layer, read from the final database by
-flow/views_tables.tcl (run 04). Positions are the first and last pin along the
-edge, from the left or the bottom of the outline. The notch's bottom edge is
+flow/views_tables.tcl (run 11; the same table as in run 04). Positions are
+the first and last pin along the edge, from the left or the bottom of the outline. The notch's bottom edge is
 at y = 104.490 um and its side at x = 128.736 um.
 
 ============  =====  ==================  ====  ====  ===========  ===========
@@ -141,7 +137,7 @@ section 1.
 4 Supplies
 ==========
 
-The block's supply pins are its M9 straps, listed below (run 04). Each strap
+The block's supply pins are its M9 straps, listed below (run 11). Each strap
 runs from about 0.5 um above the bottom edge to the top edge, or to 1.0 um
 below the notch.
 
@@ -155,13 +151,12 @@ VSS     M9     25      1.600        0.016             207.376
 The straps of each net stand 8.64 um apart. The chip must connect every strap
 of both nets. Rails run on M1 and M2 and straps on M8 and M9, so M1 to M8 are
 obstructed over the L and the chip cannot route across the block below M9.
-On M9 the block has nothing but its straps, which are its supply pins, and,
-in release 1.1.1, the strap end above the outline of section 2, which is the
-layer's one obstruction. The layout of the current sources has no M9
-obstruction. V9 and the Pad layer carry no shape of the block and no
-obstruction. Release 1.0's LEF obstructed
-M9 and the Pad layer over the whole L, which kept the chip's grid of section
-4.1 off the block.
+On M9 the block has nothing but its straps, which are its supply pins, and
+the LEF has no M9 obstruction. V9 and the Pad layer carry no shape of the
+block and no obstruction. Release 1.1.1's LEF obstructed the strap end above
+the outline of section 2 on M9, and release 1.0's obstructed M9 and the Pad
+layer over the whole L, which kept the chip's grid of section 4.1 off the
+block.
 
 4.1 Grid feed and IR share
 --------------------------
@@ -179,10 +174,13 @@ the straps meet the top and bottom edges, the block would carry its current
 up to 80 um along M9 and would exceed the 2% limit at any legal M9 width
 (specification, section 8.5).
 
-The block's static drop from those crossings to its cells is at most 1.5% of
-the supply by its grid design, and sign-off read 1.25% on VDD (8.72 mV) and
-1.03% on VSS (7.21 mV) in run 05 (1.24% and 1.03% in run 04), an estimate
-because the SRAM powers are the specification's figures. The chip's drop to the crossings comes on top,
+The block's static drop from those crossings to its cells is 1.5% of the
+supply by its grid design, and sign-off read 1.95% on VDD (13.7 mV) and
+1.73% on VSS (12.1 mV) in run 11, under the specification's 2% but above
+the design's figure where one rail carries a row of clock buffers
+(specification, section 8.5); release 1.0's layout read 1.25% and 1.03%
+(run 05). These are estimates, because the SRAM powers are the
+specification's figures. The chip's drop to the crossings comes on top,
 so the chip's IR budget must allow for the block's share. A coarser top grid
 is outside the block's figures. Run 03 used feed points at the strap ends and
 read 3.92% on VDD and 8.20% on VSS, which is not a figure to integrate
@@ -200,19 +198,19 @@ each interface to the arrival at the block's port registers, because the port
 budgets of section 6 count from that arrival. The tables below give the clock
 arrival at the registers behind each interface's ports, at the port
 registers' clock pins, with propagated clocks, the extracted parasitics and
-the SDC's 5% derates (run 05, written by flow/timing_model.tcl).
+the SDC's 5% derates (run 11, written by flow/timing_model.tcl).
 
 The figures at SS (0.63 V, 100 C) are given below, in ps.
 
 =========  ==========  =========  =========  ========  ========  ==========  =========  ==========
 Interface  Clock       Registers  Late mean  Late min  Late max  Early mean  Early min  Early max
 =========  ==========  =========  =========  ========  ========  ==========  =========  ==========
-Tone       clk         197        408.7      394.0     414.9     357.9       343.7      364.7
-Output     clk         113        404.9      390.5     415.8     345.0       334.2      353.4
-Bundle     clk         206        400.1      377.2     414.4     346.2       328.0      357.3
-Scan       clk         30         394.4      370.3     413.6     340.3       315.1      356.7
-Ring       ring_clk    33         87.1       83.7      90.6      73.0        70.4       75.5
-Scan       ring_clk    2          89.5       88.4      90.7      74.8        74.0       75.6
+Tone       clk         197        398.6      367.2     426.5     349.2       322.3      369.4
+Output     clk         113        396.3      386.9     411.9     338.2       330.7      357.6
+Bundle     clk         206        407.0      388.9     416.4     352.9       339.1      360.6
+Scan       clk         30         403.5      370.5     436.7     348.5       315.4      369.9
+Ring       ring_clk    33         89.7       87.0      91.3      75.2        73.2       76.5
+Scan       ring_clk    2          90.1       88.8      91.3      75.5        74.6       76.5
 =========  ==========  =========  =========  ========  ========  ==========  =========  ==========
 
 The figures at FF (0.77 V, 0 C) are given below, in ps.
@@ -220,34 +218,35 @@ The figures at FF (0.77 V, 0 C) are given below, in ps.
 =========  ==========  =========  =========  ========  ========  ==========  =========  ==========
 Interface  Clock       Registers  Late mean  Late min  Late max  Early mean  Early min  Early max
 =========  ==========  =========  =========  ========  ========  ==========  =========  ==========
-Tone       clk         197        244.1      220.2     257.2     213.1       192.6      225.3
-Output     clk         113        234.3      222.3     243.3     200.4       191.3      207.3
-Bundle     clk         206        234.2      214.7     247.3     202.3       186.8      213.0
-Scan       clk         30         230.0      211.2     246.4     198.3       180.8      212.3
-Ring       ring_clk    33         52.2       49.2      55.4      43.9        41.5       46.4
-Scan       ring_clk    2          54.5       53.5      55.4      45.7        45.0       46.4
+Tone       clk         197        243.1      216.8     270.7     212.0       189.2      235.0
+Output     clk         113        227.1      220.1     240.0     194.7       189.1      208.0
+Bundle     clk         206        235.6      225.0     242.2     204.0       195.6      209.1
+Scan       clk         30         235.5      212.9     271.0     203.1       181.8      229.8
+Ring       ring_clk    33         54.7       52.4      56.3      46.0        44.2       47.3
+Scan       ring_clk    2          55.2       54.1      56.3      46.4        45.6       47.3
 =========  ==========  =========  =========  ========  ========  ==========  =========  ==========
 
-The tone registers sit at the far end of the ungated tree. In run 04 they
-arrived up to 455.8 ps late at SS; in run 05 they lie from 394.0 to 414.9 ps,
-inside the spread of the other interfaces, because the ECO stage put the
-clock buffers of their branch in a lower threshold voltage (specification,
-section 8.4).
+The tone registers sit at the far end of the ungated tree. Before the ECO
+stage of run 11 they arrived up to 85.6 ps after the mean of all registers
+at SS (the stage's own extraction); in the release they lie from 367.2 to
+426.5 ps, inside the spread of the other interfaces, because the ECO stage
+put 17 clock buffers of their branch in a lower threshold voltage
+(specification, section 8.4).
 
 5.2 Insertion delay in the models
 ---------------------------------
 
 Each timing model gives the block's insertion delay as ``min_clock_tree_path``
 and ``max_clock_tree_path`` on its clock pins. The values are listed below, in
-ps, rise and fall (run 05).
+ps, rise and fall (run 11).
 
 ==========  ======  ==============  ==============
 Clock       Corner  Min             Max
 ==========  ======  ==============  ==============
-clk         SS      318.1 / 334.0   476.9 / 534.8
-clk         FF      178.4 / 183.4   304.6 / 324.0
-ring_clk    SS      73.8 / 84.6     86.6 / 96.8
-ring_clk    FF      43.3 / 45.1     53.0 / 55.1
+clk         SS      325.9 / 339.0   474.5 / 525.9
+clk         FF      180.6 / 185.2   305.6 / 322.7
+ring_clk    SS      76.4 / 87.1     87.0 / 97.1
+ring_clk    FF      45.8 / 47.6     53.7 / 55.6
 ==========  ======  ==============  ==============
 
 The models' arcs count from the clock pins and include the block's trees, so
@@ -273,26 +272,27 @@ therefore change on the clock edge through one more gate than a registered
 output, and also as a reset is asserted. Their clock-to-output in the
 Liberty models, from the clock pin at the SDC's 10 fF load (so it includes
 the clock tree's insertion delay, section 5.2), is given below in ps
-(scripts/liberty_arc.py on the views of run 09):
+(scripts/liberty_arc.py on the views of run 09 for release 1.1.1 and of run
+11 for release 1.2):
 
 =====================  ==========  ================  ================  ================  ================
-Output                 Clock       1.0.1 SS          1.0.1 FF          1.1.1 SS          1.1.1 FF
+Output                 Clock       1.1.1 SS          1.1.1 FF          1.2 SS            1.2 FF
 =====================  ==========  ================  ================  ================  ================
-``tone_ready``         clk         816.9             451.7             816.9             451.7
-``out_valid``          clk         795.8             436.5             795.8             436.5
-``bnd_in_ready``       clk         701.1             379.7             701.1             379.7
-``bnd_out_valid``      clk         704.3             376.2             704.3             376.2
-``ring_in_ready``      ring_clk    402.8             200.9             413.1             207.2
-``ring_out_valid``     ring_clk    491.8             254.4             501.5             259.4
+``tone_ready``         clk         816.9             451.7             778.3             433.2
+``out_valid``          clk         795.8             436.5             817.6             480.5
+``bnd_in_ready``       clk         701.1             379.7             729.0             413.4
+``bnd_out_valid``      clk         704.3             376.2             746.0             412.5
+``ring_in_ready``      ring_clk    413.1             207.2             394.4             195.9
+``ring_out_valid``     ring_clk    501.5             259.4             488.7             253.3
 =====================  ==========  ================  ================  ================  ================
 
 Each is the later of the rising and falling arc. Less the late mean
 arrival at SS of the interface's port registers (section 5.1), release
-1.1.1's arcs take 408 ps (``tone_ready``) of the block's 581 ps, 391 ps
-(``out_valid``) of 486 ps, 301 and 304 ps (``bnd_in_ready``,
-``bnd_out_valid``) of 396 ps, and 326 and 414 ps (``ring_in_ready``,
+1.2's arcs take 380 ps (``tone_ready``) of the block's 581 ps, 421 ps
+(``out_valid``) of 486 ps, 322 and 339 ps (``bnd_in_ready``,
+``bnd_out_valid``) of 396 ps, and 305 and 399 ps (``ring_in_ready``,
 ``ring_out_valid``) of 4,700 ps; sign-off's timing of both modes, which
-counts from the SDC's reference register, met every output in run 09.
+counts from the SDC's reference register, met every output in run 11.
 
 Each budget is the share of the period that lies outside the block,
 counted from the mean clock arrival at the block's registers. The SDC gives it
@@ -329,13 +329,11 @@ mode) with ``set_false_path -hold`` (specification, section 10).
 The standalone SDC files are written by flow/write_sdc.tcl from the routed
 database with propagated clocks, both corners loaded and each mode's SDC
 read. They hold numbers only, in ps and fF, and source no other file. The
-reference register is ``u_reest.buffer.store[1][9]_reg/CLK`` for ``clk`` in
-the functional mode, ``u_estimates.queue_data[0][50]_reg/CLK`` in the shift
-mode, and ``u_ring.output_buffer.out_data[3]_reg/CLK`` for ``ring_clk`` in both
-(run 04). In run 05 they are ``u_reest.divide_hi[12]_reg/CLK``,
-``u_estimates.est.hold_data[95]_reg/CLK`` and
-``u_ring.marker_errors[3]_reg/CLK``: the reference is the register nearest
-the mean, so it moves with the tree.
+reference register is ``u_reest.divide[0].divider.remainder[9]_reg/CLK`` for
+``clk`` in the functional mode, ``u_window.win_b_lo.hold_data[126]_reg/CLK``
+in the shift mode, and ``u_ring.marker_flag_reg/CLK`` for ``ring_clk`` in both
+(run 11). The reference is the register nearest the mean, so it moves with
+the tree from one layout to the next.
 
 7 Resets
 ========
@@ -371,28 +369,28 @@ by ``ring_clk``. ``scan_en`` is common to all chains. The chip must hold it
 low in normal operation and drive it high to shift at 100 MHz on both clocks.
 The kit's scan flip-flop has only an inverted output, so each chain inverts at
 every stage. The chain lengths below were traced in the final database by
-flow/views_tables.tcl (run 04).
+flow/views_tables.tcl (run 11).
 
 =====  ==========  ======
 Chain  Clock       Length
 =====  ==========  ======
-0      clk         708
-1      clk         708
+0      clk         709
+1      clk         709
 2      clk         709
-3      clk         708
-4      clk         709
-5      clk         708
-6      clk         708
+3      clk         709
+4      clk         710
+5      clk         709
+6      clk         709
 7      clk         709
-8      clk         708
-9      clk         709
-10     clk         708
-11     clk         708
+8      clk         709
+9      clk         710
+10     clk         709
+11     clk         709
 12     clk         709
-13     clk         708
-14     clk         709
-15     ring_clk    170
-All                10,796
+13     clk         709
+14     clk         710
+15     ring_clk    171
+All                10,809
 =====  ==========  ======
 
 ``scan_in[i]`` feeds chain ``i`` and ``scan_out[i]`` ends it. The chip may
@@ -434,72 +432,75 @@ arcs include its delay into the pin. The extraction rules hold one model, so
 the SS and FF SPEF files are one extraction.
 
 Timed in the read-back top with propagated clocks and zero external delays,
-``clk`` to ``out_valid`` takes 778.2 ps at SS and 427.8 ps at FF (run 05; 779.8
-and 428.6 ps in run 04). The SS model requires 100.3 ps of hold on
-``tone_valid`` after ``clk`` at the block's pin (run 05; 141.1 ps in run 04,
-when the tone registers were clocked later).
+``clk`` to ``out_valid`` takes 805.3 ps at SS and 474.5 ps at FF (run 11: the
+period less the read-back's slacks of 135.7 and 466.5 ps). The SS model's
+hold constraint on ``tone_valid`` after ``clk`` at the block's pin is
+41.4 ps, the later of its rise and fall values (run 11).
 
 11 Power
 ========
 
-The block draws 54.57 mW on the bench's workload (signoff power, run 05;
-54.49 mW in run 04), so the four instances draw about 218 mW. Both figures are estimates, because the
+The block draws 55.05 mW on the bench's workload (signoff power, run 11;
+54.57 mW in release 1.0's run 05), so the four instances draw about 220 mW. Both figures are estimates, because the
 SRAMs' power comes from their typical-only and abstract views. For the IR
 analysis the specification's SRAM figures are used: 2.0 mW for each 256x128,
 1.2 mW for each 256x64 and 0.7 mW for the 256x32 (specification, section 7).
 The SRAMs have no layout in the kit, so they are empty cells in the GDS and
 must be black boxes in the chip's DRC and LVS, as in the block's sign-off.
 
-12 Releases 1.1 and 1.1.1 (ECO 1)
-=================================
+12 Release 1.2
+==============
 
-Release 1.1.1 is release 1.0's routed block with one functional change, made
-as an ECO on its final database by ``make signoff`` (run 09,
-runs/09_release_1_1_1.rst). Sections 1 to 11 keep release 1.0's figures,
-except the output list of section 6; this section gives what changed for the
-chip. Release 1.1.1 is signed off. Release 1.1 (run 08) made the same change
-but left 16 corner-to-corner spacing faults on M2 to M4 beside the new cells,
-which the kit's deck flags as M2.S.6 and M3.S.6; 1.1.1 replaces it, and a
-chip should not take 1.1.
+Release 1.2 is a new layout of the block, built by ``make signoff`` (run 11,
+runs/11_release_1_2.rst) from sources that hold ECO 1's change and three
+mends. Releases 1.1.1 and 1.0.1 were release 1.0's routed block, with and
+without ECO 1 (runs/09_release_1_1_1.rst); release 1.1 left spacing faults
+beside ECO 1's cells, and a chip should not take it. This section gives what
+changed for the chip since release 1.1.1.
 
-Registers. A write of ``PASSES`` whose bits 1:0 are 0 still sets 1 pass, and
-now also sets the configuration error flag, ``STATUS`` bit 2, as an illegal
-``PRB`` write does; a write of 1 to bit 2 clears it (interface
-specification, register ring, registers). Software that writes 0 to
-``PASSES`` on purpose sees the flag where release 1.0 gave none. No other
-register, port or behaviour changes.
+Registers and behaviour (interface specification, sections 4.2 and 5):
 
-Netlist. The flag's next-state cone was replaced: 57 cells came in (named
-``eco1_cell_*``) and 7 gates of the old cone that fed nothing else went.
-No flip-flop was added, removed or moved, so the scan chains and the clock
-trees are release 1.0's, and no released cell moved. Fill cells within 4 um
-of the new cells were replaced.
+- The marker error flag, ``STATUS`` bit 0, sets when a counter snapshot
+  carries a marker error counted since the previous snapshot. In release
+  1.1.1 it set only when the snapshot's count exceeded the ring's copy, so
+  it stayed clear once ``MARKER_ERRORS`` was held at 65,535 and after a core
+  reset alone, and a ring reset alone set it again with the next snapshot.
+- Each window runs under one configuration: ``PASSES``, ``BLEND`` and
+  ``PRB`` come from the configuration whose ``ENABLE`` raised ``tone_ready``
+  for the window's first tone. In release 1.1.1 a commit that set ``ENABLE``
+  to 0 could, within a few cycles of a window's first tone, give that window
+  the new ``PASSES`` and ``BLEND``.
+- A write of 0 to ``PASSES`` sets the configuration error flag, as in
+  release 1.1.1, now from the RTL.
+- The configuration and counter buses between the clocks are loaded from
+  registers alone, so a reset asserted inside a clock edge's setup window
+  cannot tear them. No port, register or timing budget changes.
 
-Views. Every view was rebuilt from the ECO's database by ``make views`` and
+Layout. The outline, notch, pins and supply straps are those of sections 2
+to 4, at the same places as in release 1.1.1. The rows end two rows below
+the top edge and the M9 straps end at it, so every shape lies within the
+outline (section 2). The netlist is a new synthesis: the scan chains hold
+10,809 flip-flops (13 more) with the lengths of section 8.
+
+Views. Every view was rebuilt from run 11's database by ``make views`` and
 read back, the chip's grid read-back of section 4.1 included. Compared with
-release 1.0.1's views, rebuilt in the same run:
+release 1.1.1's views:
 
 ======================================  ============================================================
 View                                    Change
 ======================================  ============================================================
-``clic.lef``                            None: the same file
-``clic_func.sdc``, ``clic_shift.sdc``   None: the same files
-``clic_ss.lib``, ``clic_ff.lib``        ``ring_clk`` to ``ring_in_ready`` takes up to 14.7 ps longer
-                                        at SS and 6.3 ps at FF, to ``ring_out_valid`` up to 10.3 and
-                                        5.0 ps (section 6 gives both at 10 fF); every other table
-                                        moves by less than 4.5 ps at SS and 1.8 ps at FF; the area
-                                        grows from 16,964.279 to 16,968.246 um2
-``clic.v``, ``clic_power.v``            The new cone
-``clic_ss.spef``, ``clic_ff.spef``      The rerouted nets and their neighbours
-``clic.gds``                            The new cells, their fill and 106 rerouted nets
-Pin, supply and scan tables             None: the same files
-Latency reports                         The mean clock arrival at the ring's port registers rises by
-                                        0.5 ps at SS and 0.4 ps at FF, at the bundle port's by 0.1 ps
+``clic.lef``                            The M9 strap pins end at y = 160.920 um, and M9 has no
+                                        obstruction; release 1.1.1's reached 160.929 um, the VSS
+                                        straps at x = 0.016 and 60.496 um 160.960 um, with an M9
+                                        obstruction over the second's end
+``clic_func.sdc``, ``clic_shift.sdc``   The same budgets; new reference registers (section 6)
+``clic_ss.lib``, ``clic_ff.lib``        New arcs (section 6 gives the gated handshake outputs at
+                                        10 fF) and insertion delays (section 5.2); the area grows
+                                        from 16,968.246 to 17,099.506 um2
+``clic.v``, ``clic_power.v``            A new netlist
+``clic_ss.spef``, ``clic_ff.spef``      A new extraction
+``clic.gds``                            A new layout
+Pin and supply tables                   None: the same tables
+Scan table                              New chain lengths (section 8)
+Latency reports                         New figures (section 5.1)
 ======================================  ============================================================
-
-The two ring outputs pass the gate that the ring's reset synchronizer drives
-(section 6), and that register's output is one of the new cone's leaves: its
-net has a further load and was rerouted, which is where their arcs grow.
-Release 1.1's views (run 08) had grown the same arcs by up to 17.0 and
-11.8 ps at SS. The functional and shift SDCs are byte for byte release
-1.0.1's: the budgets and their reference registers do not change.

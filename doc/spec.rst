@@ -516,8 +516,8 @@ these crossings, generated from the grid database of each run. The
 integration notes state this feed as a requirement on the chip.
 
 The figures below are estimates, because the SRAMs' share rests on their
-typical-only Liberty and section 7's figures. The sign-off lines are runs 03
-and 04 (before its ECO stage).
+typical-only Liberty and section 7's figures. The sign-off lines are runs 03,
+04 (before its ECO stage) and 11 (release 1.2).
 The other lines rebuild this grid on run 03's databases and were not
 routed. The cross-check uses run 03's routed placement with the instance
 powers of its sign-off workload and the kit's resistances, and the flow's
@@ -530,6 +530,7 @@ Analysis                                Feed         VDD            VSS
 ======================================  ===========  =============  =============
 Run 03 sign-off, run 03 grid            Strap ends   27.4 mV 3.92%  57.4 mV 8.20%
 Run 04 sign-off, this grid              Top grid     8.7 mV 1.24%   7.2 mV 1.03%
+Run 11 sign-off, this grid              Top grid     13.7 mV 1.95%  12.1 mV 1.73%
 Cross-check, this grid                  Strap ends   23.5 mV 3.36%  33.5 mV 4.78%
 Cross-check, this grid                  Top grid     7.5 mV 1.07%   8.1 mV 1.15%
 Flow analysis, this grid                Strap ends   28.8 mV 4.11%  31.2 mV 4.45%
@@ -538,7 +539,11 @@ Flow analysis, this grid                Top grid     9.3 mV 1.33%   8.8 mV 1.25%
 
 The VSS figure of run 03 came from the top row's VSS rail, which then lay on
 the top edge under the scan pins. Its stacks were blocked at every strap but the
-westmost, so the rail was fed from 59 um away.
+westmost, so the rail was fed from 59 um away. Run 11 exceeds the 1.5% of
+the design on one rail at y = 74.79 um, which carries 67 clock buffers of
+both trees where the median rail that carries any carries 3; the grid's
+allocation assumed such a spot a few microns long, not a row across the
+die (runs/11_release_1_2.rst, section 6).
 
 9 Sizing
 ========

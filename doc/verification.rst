@@ -63,8 +63,11 @@ bars with 26 of 30 mutants caught over all modules and 20 of 20 in control
 logic. In the whole sign-off of run 03 (RTL 71c8a0f) coverage reads 100% of
 1,212 lines and 544 branches, and the mutant check passes again; the release
 run (run 05, same RTL) reads the same coverage and the same four survivors,
-and its bench and gate-level runs on both netlists pass. Coverage is
-part of CI from the RTL freeze. The four survivors were each traced at the
+and its bench and gate-level runs on both netlists pass. Release 1.2's
+sign-off (run 11, RTL 5b57849) reads 100% of 1,226 lines and 548 branches,
+26 of 30 mutants caught with the same four survivors and 20 of 20 in
+control logic, and its bench and gate-level runs on both netlists pass.
+Coverage is part of CI from the RTL freeze. The four survivors were each traced at the
 ports in all twelve runs,
 and none changes a port in any cycle. They are listed below.
 

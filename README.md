@@ -7,19 +7,12 @@ re-estimates the interferer channel of each 2-PRB bundle by least squares, and
 after one to three passes outputs the tones with the interference removed. It
 is one flat ASAP7 macro, `clic`, at 1.0625 GHz (941 ps) with six SRAMs, and
 processes one 273-PRB, 30 kHz carrier. The latest signed-off release is
-1.1.1: run 09, one `make signoff` from a clean checkout of 8768f24 with an
-empty build folder, built release 1.0's block and ECO 1 on it and gave
-SIGNOFF PASS for both `clic` and `clic_eco1` with every project check
-passing, and `signoff run --release` passed on both
-(runs/09_release_1_1_1.rst).
-
-The sources now hold release 1.2 in preparation: ECO 1's change taken into
-the RTL, the marker flag set from a bit that each counter snapshot carries,
-one configuration for every window, crossing buses loaded from registers
-alone, and a floorplan whose every shape lies within the outline. Its layout
-is not finished: `make signoff` stops at the ECO stage on one router marker
-beside the notch (run 10, runs/10_release_1_2_attempt.rst), which
-signoff/pending lists.
+1.2: a new layout of sources that hold ECO 1's change, the marker flag set
+from a bit that each counter snapshot carries, one configuration for every
+window, crossing buses loaded from registers alone, and a floorplan whose
+every shape lies within the outline. Run 11 built it with `make signoff` and
+gave SIGNOFF PASS with every project check passing, and `signoff run
+--release` passed (runs/11_release_1_2.rst).
 
 ## Releases
 
@@ -31,7 +24,7 @@ Each release is listed below with the commit whose build gave its figures.
 | 1.0.1 | 197415c | run 06 | SIGNOFF PASS, every project check passed | The abstract leaves V9 and the Pad layer free for the chip's top grid, and the views' read-back builds that grid; the routed database is release 1.0's |
 | 1.1 | b52f5ba (ECO stage; main's d76b0e8 differs only in comments and the sign-off's exceptions) | run 08 | Not signed off: SIGNOFF OPEN (27 passed; routing and drc open), 16 corner-spacing faults beside the new cells in signoff/pending; every project check passed | ECO 1 on release 1.0's routed database: a `PASSES` write of 0 also sets the configuration error flag |
 | 1.1.1 | 8768f24 | run 09 | SIGNOFF PASS for `clic` and `clic_eco1`, also with `--release`; every project check passed on both databases | ECO 1 routed as drawn: the router reads the held nets' shapes as drawn and keeps corner spacing to them, and the stage checks its region with every net regular; `make signoff` builds and signs off the ECO too; replaces 1.1 |
-| 1.2 | not built (run 10 at 07425de to 944634e) | run 10 | Not signed off: the ECO stage ends on one M6 marker beside the notch; a trial sign-off of its database, finished by hand, is in the run's record | New layout of the sources with ECO 1's change, the marker flag, window configuration and crossing-bus mends, and every shape inside the outline |
+| 1.2 | eb24571 (flow; stages to global route kept from run 10 by their content keys), sign-off at 5d53335 | run 11 (run 10 stopped at its ECO stage) | SIGNOFF PASS, also with `--release`; every project check passed | New layout of the sources with ECO 1's change, the marker flag, window configuration and crossing-bus mends, and every shape inside the outline; replaces 1.1.1 |
 
 Release 1.1 was made by `make eco1` and `make eco1-signoff` in run 06's
 build (runs/08_eco1.rst) and left 16 corner-to-corner spacing faults beside
@@ -45,9 +38,15 @@ neighbours (106 nets) in a copy of the database cut to their region, in
 15 minutes, and stops unless a check of that region with every net regular
 finds no new fault.
 
-![Routed layout, run 05](runs/routed_metal.png)
+Release 1.2's first layout (run 10, runs/10_release_1_2_attempt.rst) ended
+its ECO stage on one M6 marker between a wire end and the notch, over the
+SRAM that stands 20 nm from it. Run 11 routes with a keep-out strip along
+that edge (specification, section 8.3), and both of its routings ended on no
+marker.
 
-The picture shows run 05's GDS on M2 to M7, which run 06 rebuilt the same: the window SRAMs hang from the
+![Routed layout, run 11](runs/routed_metal.png)
+
+The picture shows run 11's GDS (release 1.2) on M2 to M7: the window SRAMs hang from the
 top edge beside the empty notch, the estimates SRAM stands near the left edge
 and the decisions SRAM at the right edge of the lower leg. Wires cross the
 SRAMs on M5 to M7. runs/routed.png shows the same layout with the flip-flops
@@ -56,29 +55,29 @@ coloured by unit.
 ## Targets and results
 
 The table below gives the specification's targets against the figures of
-the latest signed-off layout, release 1.0's block, which 1.1.1 keeps.
+the latest signed-off layout, release 1.2 (run 11, sign-off at 5d53335).
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run, check |
 |---|---|---|---|
-| Core clock at SS | 941 ps | setup +5.7 ps (bnd_out_ready to u_estimates.bnd_out_data[8]_reg), TNS 0, extracted, routed; +134.0 ps at TT, +192.9 ps at FF | run 05, 76423ee |
-| Ring clock | 10 ns | met in both modes | run 05, 76423ee |
-| Hold at every corner, both modes | met | +11.0 ps at FF (an SRAM data input, estimate), +28.5 ps at TT, +34.8 ps at SS; shift mode alike | run 05, 76423ee |
-| Port clock skew | at most 47.05 ps | 26.3 ps at SS, 29.3 ps at TT, 31.1 ps at FF (0 of 523 port registers over) | run 05, 76423ee |
-| Clock-pin slew at TT | at most 60 ps | 44.0 ps | run 05, 76423ee |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | worst slew 287.2 ps against 320 ps at SS, every port buffered | run 05, 76423ee |
-| Throughput, two passes | at most 2,700 cycles a window | 2,461 (`window_cycles`, the mean over a 273-PRB symbol's windows) | signoff bench, run 05 |
-| Bit-exact against the model | all runs | 16 of 16 bench items pass, gate-level runs on both netlists | signoff bench and gatesim, run 05 |
-| Coverage | 90% lines and branches | 100% and 100% | signoff coverage, run 05 |
-| Mutants | 26 of 30, 14 of 20 | passed (86.7%, control 100%) | signoff mutants, run 05 |
-| Cells (estimate) | about 50,000 | 67,659 synthesized | signoff size, run 05 |
-| Die area (goal) | at most 34,533 um2 | 34,533 um2 (214.60 x 160.92 um) | signoff goals, run 05 |
-| SLVT share | at most 35% | 8.4% of cells | run 05, scripts/density_report.tcl |
-| Signal layers | M1 to M7, grid M8 and M9 | routed on M2 to M7, no router marker | run 05, signoff routing |
-| Static IR drop | at most 2% per rail | 1.25% VDD, 1.03% VSS, fed from the chip's top grid (estimate) | run 05, signoff ir |
-| DRC, LVS, antennas | clean | no judged DRC marker, LVS clean, no antenna violation | run 05 |
-| Accumulator loop | met at SS with no exception | worst re-estimation accumulator +27.0 ps, no exception covers one | run 05, scripts/accumulator_loop.tcl |
-| Power | reported | 54.57 mW on the workload (estimate) | run 05 |
-| Utilization | 54% at the floorplan | 54.2% of the L at the floorplan, 57.9% routed (cells and macros, fill excluded) | run 05, scripts/density_report.tcl |
+| Core clock at SS | 941 ps | setup +16.8 ps (u_mf.term_sum[0].adder.high_a[0]_reg to sum[26]_reg), TNS 0, extracted, routed; +134.6 ps at TT, +192.8 ps at FF | run 11, signoff slack |
+| Ring clock | 10 ns | met in both modes | run 11, signoff slack |
+| Hold at every corner, both modes | met | +17.2 ps at FF (scan_in[3] to u_estimates.entry_data[49]_reg), +24.1 ps at TT, +34.5 ps at SS; shift mode alike | run 11, signoff slack |
+| Port clock skew | at most 47.05 ps | 32.3 ps at SS, 35.4 ps at TT, 39.2 ps at FF (0 of 523 port registers over) | run 11, signoff clocks |
+| Clock-pin slew at TT | at most 60 ps | 48.9 ps | run 11, signoff clocks |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | worst slew 281.1 ps against 320 ps at SS, every port buffered | run 11, signoff electrical |
+| Throughput, two passes | at most 2,700 cycles a window | 2,461 (`window_cycles`, the mean over a 273-PRB symbol's windows) | run 11, signoff bench |
+| Bit-exact against the model | all runs | 16 of 16 bench items pass, gate-level runs on both netlists | run 11, signoff bench and gatesim |
+| Coverage | 90% lines and branches | 100% and 100% | run 11, signoff coverage |
+| Mutants | 26 of 30, 14 of 20 | passed (86.7%, control 100%) | run 11, signoff mutants |
+| Cells (estimate) | about 50,000 | 67,421 synthesized | run 11, signoff size |
+| Die area (goal) | at most 34,533 um2 | 34,533 um2 (214.60 x 160.92 um) | run 11, signoff goals |
+| SLVT share | at most 35% | 8.1% of cells (6,637 of 81,472) | run 11, scripts/density_report.tcl |
+| Signal layers | M1 to M7, grid M8 and M9 | routed on M2 to M7, no router marker | run 11, signoff routing |
+| Static IR drop | at most 2% per rail | 1.95% VDD, 1.73% VSS, fed from the chip's top grid (estimate; a row of clock buffers on one rail, runs/11_release_1_2.rst section 6) | run 11, signoff ir |
+| DRC, LVS, antennas | clean | no judged DRC marker, LVS clean, no antenna violation | run 11, signoff drc, lvs, routing |
+| Accumulator loop | met at SS with no exception | worst re-estimation accumulator +30.1 ps, worst of all accumulator groups +24.2 ps (a divider remainder), no exception covers one | run 11, scripts/accumulator_loop.tcl |
+| Power | reported | 55.05 mW on the workload (estimate) | run 11, signoff power |
+| Utilization | 54% at the floorplan | 54.2% of the L at the floorplan (scripts/check_floorplan.tcl), 58.4% routed (cells, taps and macros, fill excluded; scripts/density_report.tcl) | run 11 |
 
 Figures through the SRAMs rest on their typical-only Liberty with a 10%
 derate and are estimates. `ENGINES` is 4, the accepted value whose cell count
@@ -155,19 +154,20 @@ commit.
 
 ## Open items
 
-Release 1.1.1 meets every target of the specification, and its build is
-rebuilt by `make signoff` at d4a4644. Release 1.2 is open: signoff/pending
-lists the ECO stage's router marker of run 10, with which `make signoff`
-stops before its sign-off. What the sign-off leaves out or estimates is
-stated in its notes and in runs/05_release.rst: figures through the SRAMs rest on their typical-only
-views, the SRAMs are black boxes in DRC and LVS, the kit has no antenna rules
-and no LVS deck, and the DRC deck ran on 75 of the die's 374 windows. Setup at
-SS holds by 5.7 ps in release 1.0 and by 5.8 ps in release 1.1.1.
+Release 1.2 meets every target of the specification, and signoff/pending is
+empty. The static IR drop of 1.95% on VDD leaves 0.05% to the
+specification's limit: the clock tree stage puts many clock buffers of both
+trees on one rail across the die (runs/11_release_1_2.rst, section 6), and
+the flow does not spread them. What the sign-off leaves out or estimates is
+stated in its notes and in runs/11_release_1_2.rst, section 8: figures
+through the SRAMs rest on their typical-only views, the SRAMs are black
+boxes in DRC and LVS, the kit has no antenna rules and no LVS deck, and the
+DRC deck ran on 75 of the die's 374 windows. Release 1.1.1 is rebuilt by
+`make signoff` at d4a4644.
 
-Run 09's `make signoff` took 4 h 35 min on this 15-core machine
-(runs/09_release_1_1_1.rst, section 8): synthesis 149 s, placement stages 13
-minutes, clock trees 676 s, global route 2,358 s, detailed route 4,301 s,
-release 1.0's ECO stage 4,036 s (its router routes the whole block again),
-finishing 4 minutes; then the release's views, sign-off and scripts (39
-minutes) beside ECO 1's stage, finishing and views (27 minutes), and ECO 1's
-sign-off and scripts after the release's sign-off (40 minutes).
+The stages of release 1.2 took, on this 15-core machine: synthesis 112 s,
+placement stages 9 minutes, clock trees 483 s and global route 2,521 s (run
+10), detailed route 3,633 s, the ECO stage 2,732 s (its router routes the
+whole block again), the VT stage 295 s and finishing under 3 minutes (run
+11), about 2 h 55 min from RTL to GDS. The views, sign-off and scripts of
+`make signoff` took 24 minutes in run 11.
