@@ -70,7 +70,9 @@ before filling and routing. On M2 to M5 and M7 the strip is one rectangle;
 on M6 it is cut into 97 rectangles that leave each channel pin's track open
 with 48 nm (M6's corner spacing) clear of the pin on either side, so that
 the neighbouring tracks stay shut. The stage stops unless it finds exactly
-96 M6 pins on that edge. The log reads::
+96 M6 pins on that edge; the same lines run on run 11's macro-placement
+database, before the pins are placed, stopped with ``keep-out: 0 M6 pins on
+the notch's vertical edge, 96 expected``. The log reads::
 
     keep-out: x 128.536 to 128.736 um on M2, M3, M4, M5, M7, 97 boxes on M6 around 96 pins
 
