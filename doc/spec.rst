@@ -594,7 +594,7 @@ other exceptions. The block is flat, so its own timing is the flat timing.
 11 RTL freeze
 =============
 
-The RTL is frozen at commit 71c8a0f, after the first whole sign-off of the
-routed block called for no RTL change. A later change needs a reason from a
-report, a review or a failing test, named in its commit. Coverage of all bench
-runs, at least 90% of lines and branches, is part of CI from the freeze.
+The RTL is frozen at commit 5b57849 (release 1.2). A later change needs a
+reason from a report, a review or a failing test, named in its commit. Coverage
+of all bench runs, at least 90% of lines and branches, is part of CI from the
+freeze.

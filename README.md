@@ -145,12 +145,9 @@ when any view cannot be read.
 
 ## RTL freeze
 
-The RTL was frozen at commit 71c8a0f for release 1.0, and the first whole
-sign-off of the routed block (run 03) called for no RTL change. Commit
-5b57849 changes it for release 1.2 with ECO 1's change and three mends, whose
-causes its message gives and whose failing tests 3d811b4 adds. A later RTL
-change needs a reason from a report, a review or a failing test, named in its
-commit.
+The RTL is frozen at commit 5b57849 (release 1.2). A later RTL change needs a
+reason from a report, a review or a failing test, named in its commit
+(specification, section 11).
 
 ## Open items
 
