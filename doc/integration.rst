@@ -465,11 +465,11 @@ Registers and behaviour (interface specification, sections 4.2 and 5):
   1.1.1 it set only when the snapshot's count exceeded the ring's copy, so
   it stayed clear once ``MARKER_ERRORS`` was held at 65,535 and after a core
   reset alone, and a ring reset alone set it again with the next snapshot.
-- Each window runs under one configuration: ``PASSES``, ``BLEND`` and
-  ``PRB`` come from the configuration whose ``ENABLE`` raised ``tone_ready``
-  for the window's first tone. In release 1.1.1 a commit that set ``ENABLE``
-  to 0 could, within a few cycles of a window's first tone, give that window
-  the new ``PASSES`` and ``BLEND``.
+- A window's ``PASSES`` and ``BLEND``, and for a symbol's first window its
+  ``PRB``, come from the configuration whose ``ENABLE`` raised
+  ``tone_ready`` for the window's first tone. In release 1.1.1 a commit that
+  set ``ENABLE`` to 0 could, within a few cycles of a window's first tone,
+  give that window the new ``PASSES`` and ``BLEND``.
 - A write of 0 to ``PASSES`` sets the configuration error flag, as in
   release 1.1.1, now from the RTL.
 - The configuration and counter buses between the clocks are loaded from

@@ -199,7 +199,8 @@ then the acknowledge. The core takes the new copy at the next window boundary
 accepted 64 or more ``clk`` cycles after byte 3 of the commit frame is accepted
 uses the new values. A window that opens earlier uses the old values, or the
 new ones if it opens in the last part of that interval, and never a mix: its
-``ENABLE``, ``PASSES``, ``BLEND`` and ``PRB`` come from one configuration.
+``ENABLE``, ``PASSES`` and ``BLEND``, and for a symbol's first window its
+``PRB``, come from one configuration.
 
 After a core reset the core raises a reload request through its own
 synchronizer. The ring node answers it as it answers a commit, with the

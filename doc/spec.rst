@@ -278,8 +278,7 @@ filled and the previous window's processing has ended.
 ``PASSES`` and ``BLEND`` are taken from the core's configuration at the first
 tone of each window, and ``PRB`` at the first tone of each symbol, so a commit
 never changes a symbol in progress. They come from the same configuration
-whose ``ENABLE`` raised ``tone_ready`` for that tone, so a window never runs
-under parts of two configurations.
+whose ``ENABLE`` raised ``tone_ready`` for that tone.
 
 One pass over a full window takes ``240 D`` cycles of detection and 240 of
 re-estimation, plus about 60 cycles of prefetch, pipeline fill and drain. At

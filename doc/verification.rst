@@ -166,9 +166,10 @@ about 423,000 cycles and 2.8 s of processor time, the longest of the bench.
 6.2 Window configuration
 ------------------------
 
-A window runs under one configuration, the one before a commit or the one
-after it. The ``passes`` case ends with two sweeps of 2-PRB symbols, a window
-each, whose first tone is timed against a commit of ``ENABLE`` 0. From
+A window's ``ENABLE``, ``PASSES`` and ``BLEND``, and for a symbol's first
+window its ``PRB``, come from one configuration, the one before a commit or the
+one after it. The ``passes`` case ends with two sweeps of 2-PRB symbols, a
+window each, whose first tone is timed against a commit of ``ENABLE`` 0. From
 ``PASSES`` 1, ``BLEND`` 0 and ``ENABLE`` 1, the first sweep commits ``PASSES``
 2 and ``BLEND`` 5 and the second ``PRB`` 4. For N from 1 to 40 the first tone
 is offered so that it is accepted on the Nth ``clk`` edge after the edge that

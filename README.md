@@ -8,9 +8,9 @@ after one to three passes outputs the tones with the interference removed. It
 is one flat ASAP7 macro, `clic`, at 1.0625 GHz (941 ps) with six SRAMs, and
 processes one 273-PRB, 30 kHz carrier. The latest signed-off release is
 1.2: a new layout of sources that hold ECO 1's change, the marker flag set
-from a bit that each counter snapshot carries, one configuration for every
-window, crossing buses loaded from registers alone, and a floorplan whose
-every shape lies within the outline. Run 11 built it with `make signoff` and
+from a bit that each counter snapshot carries, one configuration for each
+window's `ENABLE`, `PASSES` and `BLEND`, crossing buses loaded from registers
+alone, and a floorplan whose every shape lies within the outline. Run 11 built it with `make signoff` and
 gave SIGNOFF PASS with every project check passing, and `signoff run
 --release` passed (runs/11_release_1_2.rst).
 
